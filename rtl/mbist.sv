@@ -200,13 +200,19 @@ module mbist #(
     end
   end
 
+  // Compare each macro's word beside it
+  // Only one bit per macro leaves the macro's neighbourhood, so the wide read
+  // buses stay out of the channels between the macros.
+  logic [MACROS-1:0] miss;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      miss[m] <= |((dout_q[m*WIDTH +: WIDTH] ^ {WIDTH{expect_one[2]}}) & MASKS[m*WIDTH +: WIDTH]);
+    end
+  end
+
   // Select the macro under test
-  // The one-hot select and the selected word are registered, so the wide mux and the compare each
-  // get a cycle of their own.
   logic [MACROS-1:0] select;
-  logic [WIDTH-1:0]  read_word;
-  logic [WIDTH-1:0]  read_mask;
-  logic [WIDTH-1:0]  selected;
   logic              mismatch;
 
   always_ff @(posedge clk) begin
@@ -215,21 +221,7 @@ module mbist #(
     end
   end
 
-  always_comb begin
-    selected = '0;
-    read_mask = '0;
-    for (int m = 0; m < MACROS; m++) begin
-      selected = selected | (dout_q[m*WIDTH +: WIDTH] & {WIDTH{select[m]}});
-      read_mask = read_mask | (MASKS[m*WIDTH +: WIDTH] & {WIDTH{select[m]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_word <= selected;
-  end
-
-  // Compare under the macro's mask
-  assign mismatch = |((read_word ^ {WIDTH{expect_one[3]}}) & read_mask);
+  assign mismatch = |(miss & select);
 
   // Report
   always_ff @(posedge clk or negedge rst_n) begin
