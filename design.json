@@ -78,7 +78,8 @@
       "+test=commands",
       "+test=reset_sample",
       "+test=reset_write",
-      "+test=bist"
+      "+test=bist",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1236,6 +1236,26 @@ module kamacite_ssw_tb;
     check(gate_checked >= 20, $sformatf("only %0d wr_gate rises in the workload", gate_checked));
     check(correct == presented, "not every wedge of the workload was correct");
     check(worst_latency <= 24, $sformatf("burst latency %0d cycles", worst_latency));
+    stop_running("workload");
+  endtask
+
+  // Clearing CTRL.RUN ends the descriptors, so the write side may open at most the gate it already holds
+  task automatic stop_running(string name);
+    int rises;
+    int results;
+    clear_scoreboard();
+    write_reg(REG_CTRL, 32'h0);
+    repeat (2 * layout.wedge_words)
+      @(posedge clk_sample);
+    rises = gate_rise_count;
+    results = wedge_results.size();
+    repeat (4 * layout.wedge_words)
+      @(posedge clk_sample);
+    check(gate_rise_count == rises + (broken("stop") ? 1 : 0),
+          $sformatf("%0d wr_gate rises in the four wedges after the sequencer stopped", gate_rise_count - rises));
+    check(wedge_results.size() == results + (broken("stop") ? 1 : 0),
+          "wedge results after the sequencer stopped");
+    $display("[%0t] %s: sequencer stopped, %0d wr_gate rises after it", $time, name, gate_rise_count - rises);
   endtask
 
   task automatic run_runout();
@@ -1287,6 +1307,12 @@ module kamacite_ssw_tb;
     runout_t eccentric;
     printed = default_layout();
     printed.wedges = 40;
+
+    // Position fields off the eighth-cycle frequency, so that the lanes read every row of their sine table, and
+    // a reader delay of one word and two samples
+    printed.field_a.incr = 9426;
+    printed.field_b.incr = 7415;
+    printed.delay = '{0, 6};
     eccentric = empty_runout();
     eccentric.radial_cos[0] = 420;
     eccentric.radial_sin[0] = -150;
@@ -1311,6 +1337,7 @@ module kamacite_ssw_tb;
     layout_t printed;
     runout_t eccentric;
     printed = default_layout();
+    printed.delay = '{9, 0};
     eccentric = empty_runout();
     eccentric.radial_cos[0] = 300;
     eccentric.timing_sin[0] = 80;
@@ -1896,6 +1923,152 @@ module kamacite_ssw_tb;
       sine_values[i] = sine_table[i];
     check_memory(TARGET_SINE, 0, 0, 256, sine_values, "SINE reloaded after BIST");
     bist_start = 0;
+    bist_under_hold();
+  endtask
+
+  // Test mode with scan_clk held low, so that both roots stop two edges after test_mode rises
+  task automatic run_test_mode();
+    logic [31:0] value;
+    int ready_low;
+    int busy_outputs;
+    write_reg(REG_GATE_DELAY, 32'h0000_0055);
+    read_reg(REG_GATE_DELAY, value);
+    check(value == (broken("test_release") ? 0 : 32'h55), $sformatf("GATE_DELAY %08h before test mode", value));
+    wait_ready(20);
+
+    // Raise test_mode with both pin resets high. The port flops then take their reset from the pins alone.
+    $display("[%0t] test_mode: test_mode raised with both resets high", $time);
+    @(negedge clk_sample);
+    #0.1;
+    test_mode = 1;
+    ready_low = 0;
+    busy_outputs = 0;
+    repeat (32) begin
+      @(posedge clk_sample);
+      #0.1;
+      ready_low += !cmd_ready;
+      busy_outputs += res_valid || freq_load || wr_gate || scan_out_sample != '0 || scan_out_write;
+    end
+    check((ready_low == 0) != broken("test_mode"),
+          $sformatf("cmd_ready low for %0d of 32 cycles in test mode with rst_sample_n high", ready_low));
+    check(busy_outputs == (broken("test_outputs") ? 32 : 0),
+          $sformatf("an output other than cmd_ready active in %0d cycles of test mode", busy_outputs));
+
+    // The tester's reset reaches the port flops and the core with no clock running
+    rst_sample_n = 0;
+    #(period_ns * 2.0);
+    check(cmd_ready == broken("test_reset"), "cmd_ready still high during a sample reset in test mode");
+    expect_sample_notice = 1;
+    rst_sample_n = 1;
+    #(period_ns * 2.0);
+    @(negedge clk_sample);
+    #0.1;
+    test_mode = 0;
+    $display("[%0t] test_mode: back in functional mode after a reset given in test mode", $time);
+    wait_ready(40);
+    read_reg(REG_GATE_DELAY, value);
+    check(value == (broken("test_release") ? 32'h55 : 0),
+          $sformatf("GATE_DELAY %08h after the sample reset given in test mode", value));
+    check(sample_notices == (broken("test_release") ? 3 : 2),
+          $sformatf("%0d sample-reset notices after the reset in test mode", sample_notices));
+  endtask
+
+  // Read `count` entries of a memory target, a TM entry joined from its two words
+  task automatic read_memory(int target, int buffer, int start, int count, output longint values []);
+    word_t word;
+    values = new[count];
+    send_word(1, header(OP_READ, target, buffer, start, count));
+    wait_readbacks(target == TARGET_TM ? 2 * count : count, 4000 + 40 * count);
+    foreach (values[n]) begin
+      values[n] = -1;
+      if (readbacks.size() == 0)
+        continue;
+      word = readbacks.pop_front();
+      values[n] = longint'(word.data[31:0]);
+      if (target == TARGET_TM && readbacks.size() > 0) begin
+        word = readbacks.pop_front();
+        values[n] |= longint'(word.data[15:0]) << 32;
+      end
+    end
+  endtask
+
+  // BIST macro order and the rows of the fourth March element that the test-mode pulses hit
+  localparam int BIST_MACRO_CYCLES = 2566;
+  localparam int BIST_PULSE_OFFSET = 8 + 1792 + 2 * 127;
+  localparam int HOLD_FIRST_ROW = 120;
+  localparam int HOLD_ROWS = 17;
+
+  // Entries of sample macro m at rows HOLD_FIRST_ROW onwards, with its data width
+  task automatic read_macro_rows(int macro, output longint rows [], output longint mask);
+    longint values [];
+    int parity;
+    rows = new[HOLD_ROWS];
+    mask = macro < 4 ? 64'hFFFF_FFFF_FFFF : 64'hFFFF_FFFF;
+    parity = macro % 2;
+    if (macro == 10) begin
+      read_memory(TARGET_SINE, 0, HOLD_FIRST_ROW, HOLD_ROWS, rows);
+      return;
+    end
+    if (macro < 4)
+      read_memory(TARGET_TM, macro / 2, 2 * HOLD_FIRST_ROW, 2 * HOLD_ROWS, values);
+    else if (macro < 8)
+      read_memory(TARGET_RM, (macro - 4) / 2, 2 * HOLD_FIRST_ROW, 2 * HOLD_ROWS, values);
+    else
+      read_memory(TARGET_MEAS, 0, 2 * HOLD_FIRST_ROW, 2 * HOLD_ROWS, values);
+    foreach (rows[r])
+      rows[r] = values[2 * r + parity];
+  endtask
+
+  // test_mode holds both memory enables of every macro, the BIST ones included. Raise it just after a falling
+  // edge inside each sample macro's descending r1,w0 element. The root passes two more rising edges before it
+  // stops, so one w0 is dropped and its row keeps all ones after the run.
+  task automatic bist_under_hold();
+    longint start_cycle;
+    longint rows [];
+    longint mask;
+    int ones;
+    int others;
+    int lost;
+    $display("[%0t] bist: March C- again, with a test_mode pulse inside each sample macro", $time);
+    repeat (8)
+      @(posedge clk_sample);
+    @(negedge clk_sample);
+    bist_start = 1;
+    start_cycle = cycle;
+    lost = 0;
+    for (int macro = 0; macro < 11; macro++) begin
+      while (cycle < start_cycle + BIST_PULSE_OFFSET + macro * BIST_MACRO_CYCLES + lost)
+        @(negedge clk_sample);
+      #0.1;
+      test_mode = 1;
+      repeat (3)
+        @(negedge clk_sample);
+      #0.1;
+      test_mode = 0;
+      lost += 3;
+    end
+    while (!bist_done_sample && cycle < start_cycle + 32000)
+      @(posedge clk_sample);
+    check(bist_done_sample != broken("hold"), "BIST with test_mode pulses did not finish");
+    check(bist_fail_sample != broken("hold"), "BIST passed although test_mode held a write in every sample macro");
+    bist_start = 0;
+
+    // Exactly one row of each macro still holds ones
+    for (int macro = 0; macro < 11; macro++) begin
+      read_macro_rows(macro, rows, mask);
+      ones = 0;
+      others = 0;
+      foreach (rows[r]) begin
+        if (rows[r] == mask)
+          ones++;
+        else if (rows[r] != 0)
+          others++;
+      end
+      check(ones == (broken("hold") ? 0 : 1) && others == 0,
+            $sformatf("sample macro %0d: %0d rows of ones and %0d other rows in %0d to %0d after a test_mode pulse",
+                      macro, ones, others, HOLD_FIRST_ROW, HOLD_FIRST_ROW + HOLD_ROWS - 1));
+    end
+    $display("[%0t] bist: every sample macro kept the one row that test_mode held", $time);
   endtask
 
   initial begin
@@ -1917,6 +2090,7 @@ module kamacite_ssw_tb;
       "reset_sample": run_reset_sample();
       "reset_write": run_reset_write();
       "bist": run_bist();
+      "test_mode": run_test_mode();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finished = 1;
