@@ -1,0 +1,32 @@
+# Clock trunk test layout with the trunk not yet routed
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN trunk ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 800000 100000 ) ;
+
+NONDEFAULTRULES 1 ;
+- clock_trunk
+  + LAYER Metal1 WIDTH 320 SPACING 360
+  + LAYER Metal2 WIDTH 400 SPACING 420
+  + LAYER Metal3 WIDTH 400 SPACING 420
+  + LAYER Metal4 WIDTH 400 SPACING 420
+  + LAYER Metal5 WIDTH 400 SPACING 420
+  + LAYER TopMetal1 WIDTH 3280 SPACING 3280 ;
+END NONDEFAULTRULES
+
+COMPONENTS 4 ;
+- u_clock_mux_sample.u_combine sg13g2_or2_1 + PLACED ( 10080 49140 ) N ;
+- clk_sample_trunk_root sg13g2_buf_16 + PLACED ( 40320 49140 ) N ;
+- clk_sample_trunk_tap_1 sg13g2_buf_16 + PLACED ( 400320 49140 ) N ;
+- clk_sample_branch_root_1 sg13g2_buf_16 + PLACED ( 400320 52920 ) FS ;
+END COMPONENTS
+
+NETS 3 ;
+- clk_s ( u_clock_mux_sample.u_combine X ) ( clk_sample_trunk_root A ) + NONDEFAULTRULE clock_trunk ;
+- clk_sample_trunk_0 ( clk_sample_trunk_root X ) ( clk_sample_trunk_tap_1 A ) + NONDEFAULTRULE clock_trunk ;
+- clk_sample_trunk_1 ( clk_sample_trunk_tap_1 X ) ( clk_sample_branch_root_1 A ) + NONDEFAULTRULE clock_trunk ;
+END NETS
+
+END DESIGN
