@@ -384,8 +384,22 @@ edges with their pins (all on the macro's bottom edge) toward the logic that use
    * - South-west
      - The sample domain's test pins and ``scan_clk``
 
-The TM quad is 2 x 596.48 = 1,193 um wide and 2 x 118.78 + 60 = 298 um tall. The south row is
-2 x 416.64 = 833 um of RM quad plus 417 um of MEAS pair, and the MEAS column is 418 um tall with SINE on it.
+The macros block Metal2 to Metal4, so a channel's nets can leave it only where no macro stands. Each quad
+therefore has a 48 um slot between its two columns and a 30 um gap to the core's east edge, besides the open
+west end, and the MEAS column stands 48 um west of the RM quad. The first global route without them
+overflowed at the channels' west mouths (run grt-1). The TM quad is 2 x 596.48 + 48 = 1,241 um wide and
+2 x 118.78 + 60 = 298 um tall. The south row is 3 x 416.64 + 2 x 48 = 1,346 um wide, and the MEAS column is
+418 um tall with SINE on it.
+
+The bank mux and the read register of each channel, every cell from a channel macro's outputs to the
+first registers, are moved into the channel after global placement. The BIST registers and their compare
+stay free, because holding them as well crowded the channels.
+
+The SRAM clock pins are taken off the clock nets while the trees are built and then each macro gets a
+buffer of its own, driven from the net one level above the nearest leaf buffer of the register tree, so
+that it arrives about a buffer ahead of the registers. The tree
+builder otherwise gives macros a tree of their own, which clocked them 0.85 ns ahead of the registers in
+run cts-1.
 
 Clock trees
 ~~~~~~~~~~~
@@ -403,6 +417,12 @@ Power grid
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. TopMetal2 belongs to the
 chip. The Metal5 straps cross the SRAMs' Metal4 supply pins. The chip grid feeds each rail at five
 TopMetal1 taps, which are the block's supply pins.
+
+The taps sit at mid-height on five of the eighteen TopMetal1 straps of each net. An estimate of the grid
+with the typical Liberty and default activity (98.5 mW) showed the other straps drawing their current
+sideways through the Metal1 rails beside the taps, which then carried up to 3.1 times their derated limit.
+Ten Metal5 bars a net, 1.2 um wide, therefore run across the core at the taps' height. Each lies between two
+rails, so the via stacks down to every rail still pass, and the bars feed every strap from the taps' row.
 
 The limits are set at 1.25 times peak power, and the workload gives peak power, so they are read at the
 workload's power as follows.

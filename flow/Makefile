@@ -45,7 +45,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 
 # Floorplan, scan flops and pins
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/scan_stitch.tcl $(COMMON) $(SDC),SCAN_FLOPS SCAN_KEEP_PLAIN SCAN_ENABLE_PORT SCAN_CHAINS_SAMPLE SCAN_CHAINS_WRITE SCAN_NOT_LAST CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_GAP MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL)
+	$(call stamp,$(BUILD_DIR)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/scan_stitch.tcl $(COMMON) $(SDC),SCAN_FLOPS SCAN_KEEP_PLAIN SCAN_ENABLE_PORT SCAN_CHAINS_SAMPLE SCAN_CHAINS_WRITE SCAN_NOT_LAST CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_GAP MACRO_SLOT MACRO_EDGE_GAP MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
@@ -57,7 +57,7 @@ $(BUILD_DIR)/2_floorplan.shift: $(BUILD_DIR)/2_floorplan.odb $(SHIFT_SDC) flow/s
 
 # Power grid
 $(BUILD_DIR)/3_pdn.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD_DIR)/2_floorplan.odb flow/scripts/pdn.tcl $(COMMON),RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH TM1_STRAP_WIDTH TM1_STRAP_PITCH SUPPLY_TAPS TAP_LENGTH)
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb flow/scripts/pdn.tcl $(COMMON),RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH TM1_STRAP_WIDTH TM1_STRAP_PITCH SUPPLY_TAPS TAP_LENGTH TAP_BARS TAP_BAR_WIDTH)
 
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.stamp
 	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
@@ -84,7 +84,8 @@ check-sram-pins: $(BUILD_DIR)/1_synth.v
 
 # Stages after placement
 # Each reads the database of the stage before it, so a placed database from
-# elsewhere can be carried on with 'make -o BUILD_DIR/4_place.odb cts'.
+# elsewhere can be carried on with 'make -f flow/Makefile -o BUILD_DIR/4_place.odb
+# -o BUILD_DIR/4_place.stamp cts'.
 .PHONY: cts global-route route final signoff
 cts: $(BUILD_DIR)/5_cts.odb
 global-route: $(BUILD_DIR)/6_grt.odb
@@ -122,8 +123,38 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/final.stamp
 	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 # Sign-off
-signoff:
-	signoff run signoff/kamacite_ssw.toml
+# The machine's signoff command judges the routed block. The project's own
+# checks run after it, whatever its verdict, and the target fails unless the
+# verdict is SIGNOFF PASS and every own check passes.
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+SPEF ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow*.spef))
+OWN_CHECKS := check-floorplan check-sram-pins check-scan check-bist check-xstate check-clock-tree \
+	check-power-grid check-clock-trunk-current
+
+signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+	@mkdir -p $(LOGS)
+	signoff run signoff/kamacite_ssw.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log ; \
+	  grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log ; verdict=$$? ; \
+	  $(MAKE) --no-print-directory -k -f flow/Makefile $(OWN_CHECKS) CHECK_DB=$(BUILD_DIR)/final.odb \
+	    SIGNOFF_OUT=$(SIGNOFF_OUT) ; own=$$? ; \
+	  echo "signoff: verdict $$(grep -E '^SIGNOFF ' $(LOGS)/signoff.log | tail -1 | cut -d' ' -f2), own checks $$([ $$own -eq 0 ] && echo passed || echo failed)" ; \
+	  [ $$verdict -eq 0 ] && [ $$own -eq 0 ]
+
+# Supply grid and clock trunk, from a signoff run's folder and the final database
+.PHONY: check-power-grid check-clock-trunk-current test-power-grid
+check-power-grid:
+	@mkdir -p $(LOGS)
+	openroad -no_init -no_splash -python -exit scripts/check_power_grid.py $(SIGNOFF_OUT) \
+	  $(or $(DB),$(BUILD_DIR)/final.odb) --report $(LOGS)/power_grid.txt 2>&1 | tee $(LOGS)/check_power_grid.log
+
+check-clock-trunk-current:
+	@mkdir -p $(LOGS)
+	openroad -no_init -no_splash -python -exit scripts/clock_trunk_current.py \
+	  $(or $(DB),$(BUILD_DIR)/final.odb) $(SPEF) --report $(LOGS)/clock_trunk_current.txt 2>&1 \
+	  | tee $(LOGS)/check_clock_trunk_current.log
+
+test-power-grid:
+	tests/power_grid/run.sh
 
 # Own checks
 
@@ -151,4 +182,4 @@ check-xstate:
 .PHONY: check-clock-tree
 check-clock-tree:
 	@mkdir -p $(LOGS)
-	DB=$(CHECK_DB) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
+	DB=$(CHECK_DB) SPEF=$(SPEF) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log

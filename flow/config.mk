@@ -39,6 +39,9 @@ export CORE_ASPECT      = 1.4
 export CORE_MARGIN      = 10.0
 export MACRO_CHANNEL    = 60.0
 export MACRO_GAP        = 1.92
+# Routing slot between macro columns and gap at the east edge, for the channels' nets
+export MACRO_SLOT       = 48.0
+export MACRO_EDGE_GAP   = 30.0
 export MACRO_HALO       = 10.0
 export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL   = Metal2
@@ -51,9 +54,12 @@ export TM1_STRAP_WIDTH  = 8.0
 export TM1_STRAP_PITCH  = 120.0
 export SUPPLY_TAPS      = 5
 export TAP_LENGTH       = 20.0
+# Metal5 bars a net between the rails at the taps' height
+export TAP_BARS         = 10
+export TAP_BAR_WIDTH    = 1.2
 
 # Placement
-export ROUTING_LAYERS   = Metal2-TopMetal1
+export ROUTING_LAYERS   = Metal2-Metal5
 export PLACE_DENSITY    = 0.62
 export PLACE_PAD        = 1
 export SETUP_MARGIN     = 0.0
@@ -61,8 +67,8 @@ export SETUP_MARGIN     = 0.0
 # Clock tree
 export FAST_LIB         = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export MACRO_FAST_LIBS  = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-# TopMetal1 carries signals only between its supply straps
-export SIGNAL_LAYERS    = Metal2-TopMetal1
+# Signals and clocks stay below TopMetal1, which carries the supply straps
+export SIGNAL_LAYERS    = Metal2-Metal5
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_TAPS = 3
 export CTS_BUFFERS      = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

@@ -98,6 +98,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Take the SRAM clock pins off their nets
+# The tree builder gives macros a tree of their own, which clocked them 0.85 ns
+# ahead of the registers. They join the register tree after it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend sram_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins held out of the tree"
+
 # Build the trees below the branches
 # A clock gate's output gets a tree only when its net is listed too. The
 # names go over as one plain string, since the tree builder splits it at
@@ -121,6 +137,109 @@ clock_tree_synthesis -clk_nets [join $clock_nets] \
     -apply_ndr none \
     -repair_clock_nets
 report_cts
+
+# Hang each SRAM on the register tree
+# Its clock pins get a buffer of their own beside the macro, driven from the
+# net one level above the nearest leaf buffer of the same tree. The SRAM
+# clock then arrives about a buffer ahead of the leaf registers, never after
+# them, which gives the read path from the macro that much more time.
+proc clock_tree_nets {root} {
+    set nets [list $root]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL" || [lsearch -exact $nets $output] >= 0} continue
+            lappend nets $output
+            lappend queue $output
+        }
+    }
+    return $nets
+}
+
+proc input_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { incr count }
+    }
+    return $count
+}
+
+set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set hung 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    set root ""
+    foreach entry $sram_clocks {
+        lassign $entry iterm name
+        if {[$iterm getInst] eq $inst} {
+            lappend pins $iterm
+            set root $name
+        }
+    }
+    if {![llength $pins]} continue
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_x [$pin_box xCenter]
+    set pin_y [$pin_box yCenter]
+
+    # Find the leaf buffer nearest the clock pin whose parent has room for one load
+    set best ""
+    set best_distance 0
+    foreach net [clock_tree_nets [$block findNet $root]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+        set flops 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![$master isBlock]} { incr flops }
+        }
+        if {!$flops} continue
+        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {[input_count $parent] >= $::env(CTS_CLUSTER_SIZE)} continue
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_parent $parent
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf buffer with room near [$inst getName]"
+    }
+
+    # Put the SRAM's own buffer just outside its keep-out, below or above the clock pin
+    set parent $best_parent
+    set name [regsub -all {[./]} [regsub {[./]u_macro$} [$inst getName] ""] _]
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    set box [$inst getBBox]
+    set halo [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
+    if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+        set y [expr {[$box yMin] - $halo - round(3.78 * $dbu)}]
+    } else {
+        set y [expr {[$box yMax] + $halo}]
+    }
+    set buffer [add_buffer "${name}_clock_buffer" $sram_buffer $parent $net $pin_x $y]
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    incr hung
+    puts [format "cts: %s hung on %s, %.0f um from leaf %s" [$inst getName] [$parent getName] [expr {$best_distance / double($dbu)}] [$best getName]]
+}
+puts "cts: $hung SRAMs on the register tree"
+connect_supplies
+detailed_placement
 
 # Propagate the clocks and budget the ports from the tree
 read_built_constraints

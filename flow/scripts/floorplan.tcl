@@ -120,30 +120,35 @@ set template_width 236.80
 set macro_height 118.78
 set gap $::env(MACRO_GAP)
 set channel $::env(MACRO_CHANNEL)
+set slot $::env(MACRO_SLOT)
+set edge_gap $::env(MACRO_EDGE_GAP)
 
 # Timing map quad, north-east
 # The outer row keeps its pins to the south and the inner row is mirrored,
 # so both rows face the channel that holds the bank mux and read register.
+# The macros block Metal2 to Metal4, so the channel's nets leave it through a
+# slot between the columns and a gap at the east edge as well as its west end.
 set outer_y [expr {$core_height - $macro_height}]
 set inner_y [expr {$outer_y - $channel - $macro_height}]
-set east_x [expr {$core_width - $wide_width}]
-set west_x [expr {$east_x - $gap - $wide_width}]
+set east_x [expr {$core_width - $edge_gap - $wide_width}]
+set west_x [expr {$east_x - $slot - $wide_width}]
 put_macro [find_macro $map_wide u_feedforward/u_tm_a_even] $west_x $outer_y R0
 put_macro [find_macro $map_wide u_feedforward/u_tm_a_odd] $east_x $outer_y R0
 put_macro [find_macro $map_wide u_feedforward/u_tm_b_even] $west_x $inner_y MX
 put_macro [find_macro $map_wide u_feedforward/u_tm_b_odd] $east_x $inner_y MX
+set tm_west $west_x
 
 # Runout map quad, south-east, facing across its own channel
 set inner_y [expr {$macro_height + $channel}]
-set east_x [expr {$core_width - $narrow_width}]
-set west_x [expr {$east_x - $gap - $narrow_width}]
+set east_x [expr {$core_width - $edge_gap - $narrow_width}]
+set west_x [expr {$east_x - $slot - $narrow_width}]
 put_macro [find_macro $map_narrow u_feedforward/u_rm_a_even] $west_x 0 MX
 put_macro [find_macro $map_narrow u_feedforward/u_rm_a_odd] $east_x 0 MX
 put_macro [find_macro $map_narrow u_feedforward/u_rm_b_even] $west_x $inner_y R0
 put_macro [find_macro $map_narrow u_feedforward/u_rm_b_odd] $east_x $inner_y R0
 
 # Measurement pair west of the runout quad, sine table back to back on top
-set pair_x [expr {$west_x - $gap - $narrow_width}]
+set pair_x [expr {$west_x - $slot - $narrow_width}]
 set sine_y [expr {$inner_y + $macro_height + $gap}]
 put_macro [find_macro $map_narrow u_result_out/u_meas_even] $pair_x 0 MX
 put_macro [find_macro $map_narrow u_result_out/u_meas_odd] $pair_x $inner_y R0
@@ -165,7 +170,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Pins by edge
 set middle [expr {$core_y + $core_height / 2}]
-set quad_west [expr {$core_x + $core_width - 2 * $wide_width - $gap - $halo}]
+set quad_west [expr {$core_x + $tm_west - $halo}]
 set pair_west [expr {$core_x + $pair_x - $halo}]
 set channel_middle [expr {$core_y + $core_height - $macro_height - $channel / 2}]
 

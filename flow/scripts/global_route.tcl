@@ -62,12 +62,25 @@ check_placement
 # Route
 # Metal2 and Metal3 keep more of their tracks in reserve than the layers
 # above, which eases detailed routing in the crowded lower layers.
-# TopMetal1 is the only vertical layer that crosses an SRAM, and the inner
-# rows of SRAMs face channels that are open at their west end only, which
-# has too few horizontal tracks for the nets into the channels.
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
+    -congestion_report_file $out/reports/6_grt_first_congestion.rpt
+estimate_parasitics -global_routing
+report_slack first_routes
+
+# Repair on the global routes and route again
+# Routed nets detour round the macros, so long nets need buffers that the
+# placement estimate did not call for. Repair with incremental routing
+# stopped with GRT-0183 on the SRAM input nets, so the block is routed again
+# from scratch instead.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+    -max_utilization $::env(REPAIR_UTILIZATION)
+detailed_placement
+check_placement
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
     -congestion_report_file $out/reports/6_grt_congestion.rpt
 estimate_parasitics -global_routing

@@ -22,6 +22,19 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_STRAP_WIDTH) -pitch
     -offset [expr {$::env(TM1_STRAP_PITCH) / 4}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
+# Tap bars: Metal5 straps across the core at the taps' height
+# With the taps on five of the TopMetal1 straps only, the other straps drew
+# their current sideways through the Metal1 rails beside the taps, which
+# carried up to three times their derated limit. The bars feed every strap
+# from the taps' row instead. Each bar lies between two rails, so the via
+# stacks down to every rail still pass, and VDD and VSS bars alternate.
+set core_height [expr {[[[ord::get_db_block] getCoreArea] dy] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set row_height 3.78
+set first_bar [expr {(floor($core_height / 2 / $row_height) - $::env(TAP_BARS)) * $row_height + ($row_height - $::env(TAP_BAR_WIDTH)) / 2}]
+add_pdn_stripe -grid core -layer Metal5 -width $::env(TAP_BAR_WIDTH) -spacing [expr {$row_height - $::env(TAP_BAR_WIDTH)}] \
+    -offset $first_bar -pitch [expr {2 * $row_height}] -number_of_straps $::env(TAP_BARS) -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
 # SRAM grid: Metal5 straps across the macros' Metal4 supply pins
 define_pdn_grid -name sram -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE \
     -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)] -grid_over_boundary
@@ -30,7 +43,7 @@ add_pdn_stripe -grid sram -layer Metal5 -width $::env(M5_STRAP_WIDTH) -pitch $::
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-pdngen
+pdngen -failed_via_report $out/reports/3_pdn_failed_vias.rpt
 
 # Supply taps
 # The chip grid feeds each rail at a few points only, so the block's supply

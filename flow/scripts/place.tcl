@@ -29,9 +29,112 @@ puts [format "place: utilization at start %.2f%%" $start_utilization]
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# Keep each macro channel's read logic in the channel
+# A map read has about 1 ns after the SRAM's clock-to-output for the bank mux
+# and wire. Left free, the placer drew the read registers toward the logic
+# they feed and global routing then detoured the mux outputs by up to 900 um.
+# The bank mux and the read registers, every cell from a channel macro's
+# outputs to the first flops, are held inside the channel. The BIST
+# registers and their compare stay free, since holding them too crowded the
+# channels (4,423 overflow against 40).
+proc forward_cone {nets} {
+    set cells {}
+    set flops {}
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[dict exists $seen $inst] || [$master isBlock]} continue
+            dict set seen $inst 1
+            if {[$master isSequential]} {
+                lappend flops $inst
+                continue
+            }
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return [list $cells $flops]
+}
+
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set halo_dbu [expr {round($::env(MACRO_HALO) * $dbu)}]
+set channels {}
+foreach {channel pattern} {north {u_tm_[ab]_(even|odd)} south {u_rm_[ab]_(even|odd)|u_meas_(even|odd)}} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "($pattern)\[./\]u_macro$" [$inst getName]]} {
+            lappend macros $inst
+        }
+    }
+
+    # Channel box between the rows' keep-outs
+    set x1 {}
+    set x2 {}
+    set tops {}
+    set bottoms {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        lappend x1 [$box xMin]
+        lappend x2 [$box xMax]
+        lappend tops [$box yMax]
+        lappend bottoms [$box yMin]
+    }
+    set tops [lsort -integer -unique $tops]
+    set bottoms [lsort -integer -unique $bottoms]
+    set channel_bottom [expr {[lindex $tops 0] + $halo_dbu}]
+    set channel_top [expr {[lindex $bottoms end] - $halo_dbu}]
+    set channel_left [tcl::mathfunc::min {*}$x1]
+    set channel_right [tcl::mathfunc::max {*}$x2]
+
+    # Read cone up to the first registers, without the BIST registers
+    set outputs {}
+    foreach inst $macros {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                lappend outputs [$iterm getNet]
+            }
+        }
+    }
+    lassign [forward_cone $outputs] cells flops
+    set members $cells
+    foreach flop $flops {
+        if {![string match u_mbist_* [$flop getName]]} {
+            lappend members $flop
+        }
+    }
+    set held [lsort -unique $members]
+    lappend channels [list $channel $channel_left $channel_bottom $channel_right $channel_top $held]
+    puts [format "place: %s channel %.1f to %.1f um wide, %.1f to %.1f um high, %d cells to hold" $channel \
+        [expr {$channel_left / $dbu}] [expr {$channel_right / $dbu}] \
+        [expr {$channel_bottom / $dbu}] [expr {$channel_top / $dbu}] [llength $held]]
+}
+
 # Global placement, timing driven
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
     -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+
+# Move the read logic into its channel
+# A region for the placer made it diverge (GPL-0305), so the cells are
+# clamped into the channel after global placement and legalized with the rest.
+foreach channel $channels {
+    lassign $channel name left bottom right top held
+    foreach inst $held {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max($x, $left), $right - $width)}]
+        set y [expr {min(max($y, $bottom), $top - [[$inst getMaster] getHeight])}]
+        $inst setLocation $x $y
+    }
+}
 
 # Restitch the chains by location
 stitch_scan location
