@@ -419,7 +419,7 @@ chip. The Metal5 straps cross the SRAMs' Metal4 supply pins. The chip grid feeds
 TopMetal1 taps, which are the block's supply pins.
 
 The taps sit at mid-height on five of the eighteen TopMetal1 straps of each net. An estimate of the grid
-with the typical Liberty and default activity (98.5 mW) showed the other straps drawing their current
+with the typical Liberty and default activity (98.5 mW, run ``grid-est``) showed the other straps drawing their current
 sideways through the Metal1 rails beside the taps, which then carried up to 3.1 times their derated limit.
 Ten Metal5 bars a net, 1.2 um wide, therefore run across the core at the taps' height. Each lies between two
 rails, so the via stacks down to every rail still pass, and the bars feed every strap from the taps' row.
@@ -433,3 +433,14 @@ workload's power as follows.
   power.
 
 Clock trunks, from root to first branch, are held to the same derated limit.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``a2e41d5`` on. Its last change before the freeze moved the BIST compare
+beside each macro for the channels' routing (commit ``e4e032a``). Synthesis gives 57,601 logic cells at
+``LANES`` = 2, and the 53% outline that the floorplan derives from them is a core of 2,177.76 x 1,557.36 um
+(1.398:1) inside a die of 2,200.44 x 1,580.04 um, 3.477 mm2 (runs ``place-3`` and ``grt-4``).
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit
+names that reason.

@@ -110,7 +110,7 @@ $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_grt.stamp
 
 # Detailed route and antenna repair
 $(BUILD_DIR)/7_route.stamp: $(BUILD_DIR)/6_grt.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_grt.odb flow/scripts/route.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS ROUTE_THREADS ROUTE_ITERATIONS)
+	$(call stamp,$(BUILD_DIR)/6_grt.odb flow/scripts/route.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS ROUTE_THREADS ROUTE_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS)
 
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.stamp
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOGS)/7_route.log

@@ -86,8 +86,11 @@ export ROUTE_HOLD_MARGIN = 0.15
 export GRT_ITERATIONS   = 15
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN   = 20
+export ANTENNA_ROUNDS   = 1
 export ROUTE_THREADS    = 8
-export ROUTE_ITERATIONS = 64
+# The router's violations level off after four passes on the current global
+# routes, whose overflow over the TM quad's inner row it cannot clear
+export ROUTE_ITERATIONS = 5
 
 # Final
 # No decap among the fillers, since its Metal1 breaks spacing to routed wires

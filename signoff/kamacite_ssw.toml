@@ -47,5 +47,28 @@ scheme = "reset"
 from = ["rst_sample_n", "rst_write_n"]
 reason = "each domain's pin reset, released through its own reset synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_done_write", "bist_fail_write", "cfg_ack", "cfg_req", "desc_ack", "desc_req", "gate_event"]
+reason = "handshake and flag bits between the sample and write domains, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["desc_xfer_data"]
+to = ["recv_desc_data"]
+reason = "descriptor word held by the sender from desc_req until desc_ack; the receiver loads it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_xfer_data"]
+to = ["recv_cfg_data"]
+reason = "configuration word held by the sender from cfg_req until cfg_ack; the receiver loads it on its synchronized request"
+
+# Result tags are 1 to 5, so the top bit of the tag field never rises
+[[allow]]
+what = "constant_output"
+names = ["res_data[47]"]
+reason = "bit 47 is the top bit of the 4-bit result tag, whose values are 1 to 5"
+
 [power]
 workload = "test=workload"

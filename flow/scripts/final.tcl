@@ -14,7 +14,7 @@ check_placement
 # Write the database and netlist
 write_db $out/final.odb
 write_def $out/final.def
-write_verilog -remove_cells [lmap cell $::env(FILL_CELLS) {get_lib_cells $cell}] $out/final.v
+write_verilog -remove_cells $::env(FILL_CELLS) $out/final.v
 puts "final: wrote $out/final.odb, final.def and final.v"
 
 # Stream the GDS

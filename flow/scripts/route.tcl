@@ -13,16 +13,18 @@ detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) \
 set_thread_count $::env(THREADS)
 
 # Repair antennas left by detailed routing
-# Each further repair costs a pass of the router, so it runs only on a
-# violation.
-if {[check_antennas -report_file $out/reports/7_route_antenna.txt] > 0} {
+# Each round of repair costs a pass of the router, so it runs only on a
+# violation, and again while one is left, up to ANTENNA_ROUNDS rounds.
+set round 0
+while {[check_antennas -report_file $out/reports/7_route_antenna.txt] > 0 && $round < $::env(ANTENNA_ROUNDS)} {
+    incr round
+    puts "route: antenna repair round $round"
     repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
     check_placement
     set_thread_count $::env(ROUTE_THREADS)
     detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) \
         -output_drc $out/reports/7_route_drc.rpt -verbose 1
     set_thread_count $::env(THREADS)
-    check_antennas -report_file $out/reports/7_route_antenna.txt
 }
 
 # Report
