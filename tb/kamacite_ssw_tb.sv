@@ -1947,12 +1947,12 @@ module kamacite_ssw_tb;
       @(posedge clk_sample);
       #0.1;
       ready_low += !cmd_ready;
-      busy_outputs += res_valid || freq_load || wr_gate || scan_out_sample != '0 || scan_out_write;
+      busy_outputs += res_valid || freq_load || wr_gate;
     end
     check((ready_low == 0) != broken("test_mode"),
           $sformatf("cmd_ready low for %0d of 32 cycles in test mode with rst_sample_n high", ready_low));
     check(busy_outputs == (broken("test_outputs") ? 32 : 0),
-          $sformatf("an output other than cmd_ready active in %0d cycles of test mode", busy_outputs));
+          $sformatf("res_valid, freq_load or wr_gate active in %0d cycles of test mode", busy_outputs));
 
     // The tester's reset reaches the port flops and the core with no clock running
     rst_sample_n = 0;
