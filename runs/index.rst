@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder. Slack is at the slow corner (1.08 V, 125 C)
+Each row is one run of the flow, from a clean build folder unless its commit says otherwise. Slack is at the slow corner (1.08 V, 125 C)
 with 5% derates and the specification's uncertainties, on ideal clocks with placement parasitics. Hold is
 not judged before the clock tree. The area is the standard-cell area after placement. A record of each
 run that decided something follows the table.
@@ -63,6 +63,60 @@ run that decided something follows the table.
      - 608
      - not run
      - not measured
+   * - ``place-3``
+     - ``a2e41d5``
+     - Placement, slots and channel-held read logic
+     - -0.043 / +1.779
+     - -0.19
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - ``cts-2``
+     - ``a2e41d5``
+     - Clock tree, SRAMs on the register tree
+     - +0.004 / +1.745
+     - 0
+     - +0.052 / +0.071
+     - not run
+     - not run
+     - not measured
+   * - ``grt-2``
+     - between ``e4e032a`` and ``a2e41d5``
+     - Global route, repaired and routed again
+     - -1.235 / +1.444
+     - -11.68
+     - +0.043 / +0.149
+     - 59 congested cells
+     - not run
+     - not measured
+   * - ``grt-3``
+     - between ``e4e032a`` and ``a2e41d5``
+     - Global route, BIST registers held in the channels too
+     - -0.871 / +1.442
+     - -3.98
+     - -0.297 / +0.156
+     - 4,423
+     - not run
+     - not measured
+   * - ``grt-4``
+     - ``a2e41d5``
+     - Global route
+     - -0.663 / +1.442
+     - -4.18
+     - +0.012 / +0.156
+     - 871
+     - not run
+     - not measured
+   * - ``signoff-0``
+     - database from ``grt-2``, sign-off at ``2f80c7b``
+     - Detailed route, GDS, full sign-off
+     - -4.089 / met (extracted)
+     - -324.4
+     - met in ``func``; ``shift`` -1.00
+     - 0 router violations
+     - see record
+     - not measured
 
 Records
 -------
@@ -72,3 +126,12 @@ Records
 * ``place_2.rst``: placement after the RTL timing fixes, within the placement goal on both clocks.
 * ``cts_1.rst``: the first clock tree, within the insertion limits but over the skew limit on the sample clock.
 * ``grt_1.rst``: the first global routes, which overflow at the macro channels' mouths.
+* ``grt_2.rst``: global routes after the floorplan change, runs ``grt-2`` to ``grt-4``.
+* ``signoff_0.rst``: the first full sign-off run of a routed block, with every failing class.
+
+Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
+13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
+branches), ``mut-2`` (``--only mutants`` on the same runs: 23 of 30 and 15 of 20 caught). ``grid-est`` is
+an estimate of the grid by ``analyze_power_grid`` on the ``grt-2`` database before the tap bars, with the
+typical Liberty and default activity (98.5 mW): Metal1 rails at up to 3.1 times their derated current
+beside the taps, static drop 0.79% (VDD) and 0.88% (VSS).

@@ -8,7 +8,7 @@ clock and the write gate so that the final wedges are written on true circles at
 flat block, `kamacite_ssw`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a write clock of up to
 125 MHz and twelve single-port SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout of run signoff-0](runs/routed.png)
 
 The specification is `doc/plan.rst` (units, pipeline, memories, floorplan and clocking) and
 `doc/interface.rst` (ports, packets, registers and result words). `doc/design_review.rst` lists the review
