@@ -34,7 +34,7 @@ Verdict
 .. code-block:: text
 
    PASS  lock, design, size, placement, grid, parasitics, equiv, corners, macros, exceptions,
-         constrained, sdc, routing, power, lvs, ir
+         constrained, sdc, routing, power, lvs, ir, drc (5,603 s; density not checked)
    FAIL  structure    5 of 6 items passed
    FAIL  antenna      0 of 1 items passed
    FAIL  crossings    2 of 4 items passed
@@ -43,6 +43,12 @@ Verdict
    FAIL  clocks       10 of 13 items passed
    FAIL  gatesim      17 of 18 items passed
    FAIL  rtl          4 of 6 items passed
+   ERROR goals        0 of 3 items passed
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL kamacite_ssw (not signed off): 17 passed
+
+``goals`` and ``record`` end in ERROR because the bench was left out of this run, so the figures that
+they judge do not exist in it.
 
 Failing classes
 ---------------
@@ -110,3 +116,14 @@ Figures
      - PASS, 9 chains of 1,164 x 7, 1,158 and 280 flops, 4,912 shifts (855 s)
    * - Four-state reset simulation, ``make check-xstate``
      - PASS, 1,245 checks
+   * - IR at 1.25 times peak, ``make check-power-grid``
+     - VDD 0.818%, VSS 1.712% against 2%; five TopMetal1 taps a rail
+   * - EM at 1.25 times peak, ``make check-power-grid``
+     - FAIL: Metal1 rails beside the taps at up to 337.9% (VSS) and 251.3% (VDD) of the limit, 4,639 and
+       2,201 segments over; every other layer and via at most 40.1%
+   * - Clock trunk, ``make check-clock-trunk-current``
+     - FAIL: current at most 17.4% of the limit, but six pin-access pieces of 1.0 to 2.7 um run at the
+       default width instead of the ``clock_trunk`` rule
+
+The EM misses lie beside the supply taps, as the ``grid-est`` estimate showed, and are the reason for the
+Metal5 tap bars of the committed grid, which this database does not have.

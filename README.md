@@ -36,11 +36,12 @@ differences), so it shows every class of miss but is not a rebuild of the commit
 | Setup and hold after routing, both modes, every corner | no violation | setup -4.09 ns (func, BIST compare); shift setup and hold misses | `signoff-0` | open |
 | Insertion delay, sample / write clock | 3.0 / 2.7 ns | 3.085 / 1.251 ns | `signoff-0` | open |
 | Skew per domain, SRAM clock pins included | 0.6 ns | 1.056 / 0.171 ns | `signoff-0` | open |
-| Static IR drop at the workload's power | 1.6% per rail | see `runs/signoff_0.rst` | `signoff-0` | met |
-| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | see `runs/signoff_0.rst` | `signoff-0` | open |
+| Static IR drop at the workload's power (124 mW) | 1.6% per rail | 0.65% VDD, 1.37% VSS | `signoff-0` | met |
+| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails beside the taps at up to 338% of it, before the tap bars | `signoff-0` | open |
+| Clock-trunk current | same limit | at most 17.4% of it; six short pieces at default width | `signoff-0` | open |
 | Routing layers | signals Metal2 to Metal5, supply to TopMetal1 | as planned | `grt-4` | met |
 | LVS | clean | clean | `signoff-0` | met |
-| DRC | clean | see `runs/signoff_0.rst` | `signoff-0` | open |
+| DRC | clean | clean (density not checked) | `signoff-0` | met |
 
 The block is not signed off: `signoff-0` ends in `SIGNOFF FAIL`, and every class of miss stands in
 `signoff/pending` with its cause.
