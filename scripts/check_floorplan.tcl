@@ -227,7 +227,7 @@ foreach name {VDD VSS} {
     check {$taps == $::env(SUPPLY_TAPS)} "$name has $taps TopMetal1 taps, $::env(SUPPLY_TAPS) planned"
 }
 set top [lindex [split $::env(ROUTING_LAYERS) -] 1]
-check {$top eq "TopMetal1"} "flow routes signals up to $top"
+check {$top eq "Metal5"} "flow routes signals up to $top, TopMetal1 kept for the supply"
 set above 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
