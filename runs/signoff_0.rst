@@ -114,6 +114,8 @@ Figures
      - ``clk_sample`` 2.029 to 3.085 ns, skew 1.056 ns; ``clk_write`` 1.080 to 1.251 ns, skew 0.171 ns
    * - Scan shift on the final netlist, ``make check-scan``
      - PASS, 9 chains of 1,164 x 7, 1,158 and 280 flops, 4,912 shifts (855 s)
+   * - Memory BIST on the final netlist, ``make check-bist``
+     - PASS, both domains done after 28,235 and 2,575 cycles, no fail flag (818 s)
    * - Four-state reset simulation, ``make check-xstate``
      - PASS, 1,245 checks
    * - IR at 1.25 times peak, ``make check-power-grid``
