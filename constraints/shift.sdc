@@ -61,10 +61,11 @@ set_output_delay {*}$scan_edge -max 10.0 $scan_outputs
 set_output_delay {*}$scan_edge -min 0.0 $scan_outputs
 
 # Asynchronous input
-# bist_start is asynchronous in every mode. It carries a nominal budget so
-# that its synchronizers count as constrained, the set_max_delay is the real
-# bound, and the route has no hold check.
-set_input_delay {*}$scan_edge -max 10.0 [get_ports bist_start]
+# bist_start is asynchronous in every mode. It carries the same nominal
+# budget as in func mode so that its synchronizers count as constrained, the
+# set_max_delay is the real bound, and the route has no hold check. The
+# scan ports' 10 ns budget would count inside the set_max_delay.
+set_input_delay {*}$scan_edge -max 1.880 [get_ports bist_start]
 set_input_delay {*}$scan_edge -min 0.0 [get_ports bist_start]
 set_max_delay 7.518 -ignore_clock_latency -from [get_ports bist_start]
 set_false_path -hold -from [get_ports bist_start]

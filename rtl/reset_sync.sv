@@ -14,6 +14,7 @@ module reset_sync (
   logic second;
   logic core;
   logic all_released;
+  logic port_first;
   logic port;
 
   sg13g2_tiehi u_tie (
@@ -46,19 +47,28 @@ module reset_sync (
   );
 
   // Clear the port flops at once, release them last
-  // The port flop waits for the last two stages to read high. A pin pulse of two cycles would otherwise
-  // let it load a stale high from the last stage, release early and clear a second time. The first stage
-  // stays a plain synchronizer stage.
+  // The port reset is a two-stage chain of its own, cleared by the pin at once. Its first stage waits for
+  // the last two stages above to read high. A pin pulse of two cycles would otherwise let it load a stale
+  // high from the last stage, release early and clear a second time. The first stage of the pin's chain
+  // stays a plain synchronizer stage, and so does the port chain's: each stage but the last feeds only
+  // the next, since a single port stage that also drove the output registers read as a chain of one.
   sg13g2_and2_1 u_released (
     .X (all_released),
     .A (second),
     .B (core)
   );
 
+  sg13g2_dfrbpq_1 u_port_first (
+    .Q       (port_first),
+    .CLK     (clk),
+    .D       (all_released),
+    .RESET_B (rst_in_n)
+  );
+
   sg13g2_dfrbpq_1 u_port (
     .Q       (port),
     .CLK     (clk),
-    .D       (all_released),
+    .D       (port_first),
     .RESET_B (rst_in_n)
   );
 
