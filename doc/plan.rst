@@ -63,7 +63,7 @@ can be reset alone. ``reset_sync`` turns the pin into three resets:
      - Used by
    * - ``port_rst_n``
      - At once, asynchronously
-     - One cycle after ``rst_n``
+     - Two cycles after ``rst_n``, through a two-stage chain of its own
      - Flops that drive or capture a port (``cmd_ready``, ``res_valid``, the sample port register,
        ``freq_load``, ``wr_gate``)
    * - ``mem_rst_n``
@@ -385,15 +385,21 @@ edges with their pins (all on the macro's bottom edge) toward the logic that use
      - The sample domain's test pins and ``scan_clk``
 
 The macros block Metal2 to Metal4, so a channel's nets can leave it only where no macro stands. Each quad
-therefore has a 48 um slot between its two columns and a 30 um gap to the core's east edge, besides the open
-west end, and the MEAS column stands 48 um west of the RM quad. The first global route without them
-overflowed at the channels' west mouths (run grt-1). The TM quad is 2 x 596.48 + 48 = 1,241 um wide and
-2 x 118.78 + 60 = 298 um tall. The south row is 3 x 416.64 + 2 x 48 = 1,346 um wide, and the MEAS column is
-418 um tall with SINE on it.
+therefore has a 144 um slot between its two columns and a 60 um gap to the core's east edge, besides the open
+west end, and the MEAS column stands 144 um west of the RM quad. The first global route without them
+overflowed at the channels' west mouths (run grt-1). About 210 nets must cross the TM quad's inner row
+between the channel and the core (the read word, the write word, addresses, controls, the BIST pins, the
+frequency word and the clock branches). A 48 um slot and a 30 um gap left 2,634 overflow on the first routes
+(run grt-7), 96 um and 30 um left 730 (grt-8), and 144 um and 60 um left 39 (grt-10). The TM quad is
+2 x 596.48 + 144 = 1,337 um wide and 2 x 118.78 + 60 = 298 um tall. The south row is 3 x 416.64 + 2 x 144 =
+1,538 um wide, and the MEAS column is 418 um tall with SINE on it.
 
 The bank mux and the read register of each channel, every cell from a channel macro's outputs to the
-first registers, are moved into the channel after global placement. The BIST registers and their compare
-stay free, because holding them as well crowded the channels.
+first registers, are moved into the channel after global placement, and so are the BIST registers behind
+the channel macros, their compare and the miss bits, so that one miss bit a macro leaves the channel. Each
+moved register's tie cell follows it, and the scan path to the next flop of a chain is not part of the
+cone. Left free, the BIST registers sat up to 1 mm from their macros (setup -4.09 ns in signoff-0), and a
+cone that followed the scan path pulled unrelated flops into the channel (runs grt-5 and grt-6).
 
 The SRAM clock pins are taken off the clock nets while the trees are built and then each macro gets a
 buffer of its own, driven from the net one level above the nearest leaf buffer of the register tree, so
@@ -410,6 +416,13 @@ four ``sg13g2_buf_16`` stages about 700 um apart, because a buffer every 200 um,
 place them, reaches about 3.6 ns over the 2,200 um from the root to the frequency-word registers. The
 planned insertion delay is 2.7 ns against the 3.0 ns cap, with at most 0.6 ns of skew. The write clock tree
 is local to the east band, against 2.7 ns.
+
+In shift mode ``scan_clk`` runs down both trees, and every port is budgeted from the mean arrival over all
+registers, which the sample tree sets. With the write tree at 1.1 ns against the sample tree's 2.5 ns, the
+write pins missed output hold by 0.67 ns in signoff-0. Eight ``sg13g2_buf_4`` between the write root mux and
+its tree (``WRITE_CLOCK_DELAY_CELLS``) bring the write tree to 1.77 to 2.15 ns on the global routes, against
+1.99 to 2.73 ns for the sample tree (run grt-10). The write domain's own ports are budgeted from its registers' mean arrival, so functional timing
+does not move.
 
 Power grid
 ~~~~~~~~~~
@@ -441,6 +454,10 @@ The RTL is frozen from commit ``a2e41d5`` on. Its last change before the freeze 
 beside each macro for the channels' routing (commit ``e4e032a``). Synthesis gives 57,601 logic cells at
 ``LANES`` = 2, and the 53% outline that the floorplan derives from them is a core of 2,177.76 x 1,557.36 um
 (1.398:1) inside a die of 2,200.44 x 1,580.04 um, 3.477 mm2 (runs ``place-3`` and ``grt-4``).
+
+One change followed the freeze. The crossing check of signoff-0 read each reset synchronizer's port flop as
+the first stage of a chain that fed 118 registers, so the port reset became a two-stage chain of its own
+(commit ``2f0dbb7``). Synthesis then gives 57,603 logic cells, and the outline is unchanged.
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit
 names that reason.

@@ -40,8 +40,8 @@ export CORE_MARGIN      = 10.0
 export MACRO_CHANNEL    = 60.0
 export MACRO_GAP        = 1.92
 # Routing slot between macro columns and gap at the east edge, for the channels' nets
-export MACRO_SLOT       = 48.0
-export MACRO_EDGE_GAP   = 30.0
+export MACRO_SLOT       = 144.0
+export MACRO_EDGE_GAP   = 60.0
 export MACRO_HALO       = 10.0
 export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL   = Metal2
@@ -63,6 +63,8 @@ export ROUTING_LAYERS   = Metal2-Metal5
 export PLACE_DENSITY    = 0.62
 export PLACE_PAD        = 1
 export SETUP_MARGIN     = 0.0
+# Hold the BIST registers, compare and miss bits of the channel macros in their channels
+export HOLD_BIST_COMPARE = 1
 
 # Clock tree
 export FAST_LIB         = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -77,6 +79,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export HOLD_MARGIN      = 0.05
+# Buffers between the write root mux and its tree, toward the sample tree's insertion
+export WRITE_CLOCK_DELAY_CELL = sg13g2_buf_4
+export WRITE_CLOCK_DELAY_CELLS = 8
 export REPAIR_UTILIZATION = 70
 
 # Routing
@@ -88,9 +93,14 @@ export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN   = 20
 export ANTENNA_ROUNDS   = 1
 export ROUTE_THREADS    = 8
-# The router's violations level off after four passes on the current global
-# routes, whose overflow over the TM quad's inner row it cannot clear
-export ROUTE_ITERATIONS = 5
+# The router stops early once no violation is left
+export ROUTE_ITERATIONS = 20
+
+# Repair on the extracted routes
+export RCX_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export ECO_SLEW_MARGIN  = 10
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.05
 
 # Final
 # No decap among the fillers, since its Metal1 breaks spacing to routed wires

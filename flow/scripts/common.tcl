@@ -57,8 +57,30 @@ proc read_constraints {sdc} {
 }
 
 # Fail on any endpoint that no constraint reaches
+# Pins that match ::unchecked_endpoints are passed over: the scan enable pins
+# once the flow has freed scan_en (read_built_constraints), since scan_en is
+# constant in both signed-off modes and neither times them.
+set ::unchecked_endpoints {}
 proc check_endpoints {} {
-    set problems [sta::check_timing_cmd 0 0 0 0 1 0 0]
+    set problems {}
+    foreach problem [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+        set pins {}
+        foreach pin [lrange $problem 1 end] {
+            set skip 0
+            foreach pattern $::unchecked_endpoints {
+                if {[string match $pattern $pin]} {
+                    set skip 1
+                    break
+                }
+            }
+            if {!$skip} {
+                lappend pins $pin
+            }
+        }
+        if {[llength $pins]} {
+            lappend problems [list [lindex $problem 0] {*}$pins]
+        }
+    }
     foreach problem $problems {
         puts "constraints: [lindex $problem 0]"
         foreach pin [lrange $problem 1 20] {

@@ -31,9 +31,15 @@ proc connect_supplies {} {
 }
 
 # Read the functional constraints with the tree in place
+# scan_en is freed after the file is read, so that repair also sees the
+# scan paths into each flop's SCD pin on the functional clocks. Held at 0
+# they went untimed in the flow and missed hold by 1 ns in shift mode, whose
+# clocks run down the same trees.
 proc read_built_constraints {} {
     set ::clock_tree_built 1
     read_constraints $::env(FUNC_SDC)
+    unset_case_analysis [get_ports scan_en]
+    set ::unchecked_endpoints {*/SCE}
 }
 
 # Report setup and hold slack for each clock
@@ -67,5 +73,27 @@ proc report_insertion {tag} {
     foreach corner {slow fast} {
         puts "clock: $tag at the $corner corner"
         report_clock_latency -clocks {clk_sample clk_write} -scenes $corner -digits 3
+    }
+}
+
+# Route in detail, then repair antennas while a violation is left
+# Each round of repair costs a pass of the router, so it runs only on a
+# violation, and again while one is left, up to ANTENNA_ROUNDS rounds.
+proc route_detailed {stage} {
+    global out
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) \
+        -output_drc $out/reports/${stage}_drc.rpt -verbose 1
+    set_thread_count $::env(THREADS)
+    set round 0
+    while {[check_antennas -report_file $out/reports/${stage}_antenna.txt] > 0 && $round < $::env(ANTENNA_ROUNDS)} {
+        incr round
+        puts "$stage: antenna repair round $round"
+        repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+        check_placement
+        set_thread_count $::env(ROUTE_THREADS)
+        detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) \
+            -output_drc $out/reports/${stage}_drc.rpt -verbose 1
+        set_thread_count $::env(THREADS)
     }
 }

@@ -124,7 +124,40 @@ foreach inst [$block getInsts] {
         lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-lappend clock_nets clk_w
+# Delay the write clock's root toward the sample tree's insertion
+# In shift mode scan_clk runs down both trees, and the ports are budgeted
+# from the mean arrival over all registers, which the sample tree sets. The
+# write tree's 1.1 ns against the sample tree's 2.5 ns missed output hold at
+# the write pins by 0.67 ns and port skew by 0.04 ns in signoff-0. A chain
+# of buffers between the write root mux and its tree takes up the
+# difference; clk_write's own ports are budgeted from its registers' mean
+# arrival, so functional timing does not move.
+set write_root [$block findNet clk_w]
+set write_sinks {}
+foreach iterm [$write_root getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+        lappend write_sinks $iterm
+    }
+}
+set driver_box [[[$write_root getFirstOutput] getInst] getBBox]
+set delay_master [[ord::get_db] findMaster $::env(WRITE_CLOCK_DELAY_CELL)]
+set previous $write_root
+for {set i 1} {$i <= $::env(WRITE_CLOCK_DELAY_CELLS)} {incr i} {
+    set next [odb::dbNet_create $block clk_write_delay_$i]
+    $next setSigType CLOCK
+    add_buffer clk_write_delay_buffer_$i $delay_master $previous $next \
+        [expr {[$driver_box xMin] - $i * round(4.8 * $dbu)}] [$driver_box yMin]
+    set previous $next
+}
+foreach iterm $write_sinks {
+    $iterm disconnect
+    $iterm connect $previous
+}
+connect_supplies
+detailed_placement
+puts "cts: $::env(WRITE_CLOCK_DELAY_CELLS) $::env(WRITE_CLOCK_DELAY_CELL) ahead of the write tree"
+lappend clock_nets [$previous getName]
+
 puts "cts: trees on $clock_nets"
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $clock_nets] \

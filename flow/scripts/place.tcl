@@ -34,9 +34,12 @@ repair_tie_fanout sg13g2_tielo/L_LO
 # and wire. Left free, the placer drew the read registers toward the logic
 # they feed and global routing then detoured the mux outputs by up to 900 um.
 # The bank mux and the read registers, every cell from a channel macro's
-# outputs to the first flops, are held inside the channel. The BIST
-# registers and their compare stay free, since holding them too crowded the
-# channels (4,423 overflow against 40).
+# outputs to the first flops, are held inside the channel. With
+# HOLD_BIST_COMPARE = 1 the BIST registers behind the macros, their compare and
+# the miss registers are held there too, so that only one miss bit a macro
+# leaves the channel. Each held register's tie cell follows it: left behind,
+# the tie nets crossed the inner macro row (42 of the 276 nets that crossed
+# the TM quad's inner row at global route).
 proc forward_cone {nets} {
     set cells {}
     set flops {}
@@ -45,7 +48,8 @@ proc forward_cone {nets} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
+            # The scan path to the next flop of a chain is not part of the cone
+            if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] in {SCD SCE}} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[dict exists $seen $inst] || [$master isBlock]} continue
@@ -106,10 +110,23 @@ foreach {channel pattern} {north {u_tm_[ab]_(even|odd)} south {u_rm_[ab]_(even|o
     }
     lassign [forward_cone $outputs] cells flops
     set members $cells
+    set bist_outputs {}
     foreach flop $flops {
         if {![string match u_mbist_* [$flop getName]]} {
             lappend members $flop
+        } elseif {$::env(HOLD_BIST_COMPARE)} {
+            lappend members $flop
+            foreach iterm [$flop getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                    lappend bist_outputs [$iterm getNet]
+                }
+            }
         }
+    }
+    # The compare behind the BIST registers, up to the miss registers
+    if {[llength $bist_outputs]} {
+        lassign [forward_cone $bist_outputs] cells flops
+        lappend members {*}$cells {*}$flops
     }
     set held [lsort -unique $members]
     lappend channels [list $channel $channel_left $channel_bottom $channel_right $channel_top $held]
@@ -135,6 +152,27 @@ foreach channel $channels {
         $inst setLocation $x $y
     }
 }
+
+# Each held cell's tie cells beside it
+set ties_moved 0
+foreach channel $channels {
+    foreach inst [lindex $channel 5] {
+        lassign [$inst getLocation] x y
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[llength [$net getITerms]] != 2} continue
+            foreach other [$net getITerms] {
+                set tie [$other getInst]
+                if {$tie ne $inst && [[$tie getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+                    $tie setLocation $x $y
+                    incr ties_moved
+                }
+            }
+        }
+    }
+}
+puts "place: $ties_moved tie cells moved beside their held loads"
 
 # Restitch the chains by location
 stitch_scan location
