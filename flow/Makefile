@@ -86,11 +86,10 @@ check-sram-pins: $(BUILD_DIR)/1_synth.v
 # Each reads the database of the stage before it, so a placed database from
 # elsewhere can be carried on with 'make -f flow/Makefile -o BUILD_DIR/4_place.odb
 # -o BUILD_DIR/4_place.stamp cts'.
-.PHONY: cts global-route route eco final signoff
+.PHONY: cts global-route route final signoff
 cts: $(BUILD_DIR)/5_cts.odb
 global-route: $(BUILD_DIR)/6_grt.odb
 route: $(BUILD_DIR)/7_route.odb
-eco: $(BUILD_DIR)/8_eco.odb
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 
 CORNER_LIBS := $(FAST_LIB) $(MACRO_FAST_LIBS) flow/scripts/corners.tcl
@@ -116,16 +115,9 @@ $(BUILD_DIR)/7_route.stamp: $(BUILD_DIR)/6_grt.odb FORCE
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.stamp
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
-# Repair on the extracted routes
-$(BUILD_DIR)/8_eco.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/7_route.odb flow/scripts/eco.tcl $(COMMON) $(CORNER_LIBS) $(SDC) $(RCX_RULES),SIGNAL_LAYERS ROUTE_THREADS ROUTE_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS GRT_ITERATIONS ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_UTILIZATION)
-
-$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.stamp
-	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
-
 # Fill, final views and GDS
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/8_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/8_eco.odb flow/scripts/final.tcl flow/scripts/stream.py $(COMMON) $(CORNER_LIBS) $(SDC) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP),FILL_CELLS)
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_route.odb flow/scripts/final.tcl flow/scripts/stream.py $(COMMON) $(CORNER_LIBS) $(SDC) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP),FILL_CELLS)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/final.stamp
 	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOGS)/final.log

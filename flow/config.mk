@@ -96,12 +96,6 @@ export ROUTE_THREADS    = 8
 # The router stops early once no violation is left
 export ROUTE_ITERATIONS = 20
 
-# Repair on the extracted routes
-export RCX_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-export ECO_SLEW_MARGIN  = 10
-export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN  = 0.05
-
 # Final
 # No decap among the fillers, since its Metal1 breaks spacing to routed wires
 export FILL_CELLS       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
