@@ -42,7 +42,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -79,7 +79,10 @@
       "+test=reset_sample",
       "+test=reset_write",
       "+test=bist",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=sync_edge",
+      "+test=write_restart",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",

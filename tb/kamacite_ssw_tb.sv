@@ -67,7 +67,6 @@ module kamacite_ssw_tb;
   // Write clock at 125 MHz from a 7.518 ns sample clock
   localparam longint FREQ_NOM = 64'd4036195516;
   localparam longint FREQ_MAX = 64'd4076965168;
-  localparam int SYNC_WIN = 8;
   localparam int TEMPLATE_NUMBER = 1;
   localparam int TEMPLATE_LENGTH = 15;
   localparam int RUN_WEDGES_MAX = 300;
@@ -76,6 +75,10 @@ module kamacite_ssw_tb;
   // arrival resolution added
   localparam int LOCK_TOL = 768;
   localparam real GATE_TOLERANCE = real'(LOCK_TOL) / 256.0 + 3.0;
+
+  // Sync window half width in bus words, and timing from the sync mark alone
+  int sync_window = 8;
+  bit sync_only = 0;
 
   // Ports
   logic        clk_sample = 0;
@@ -651,7 +654,7 @@ module kamacite_ssw_tb;
     write_reg(REG_SYNC_THR, 32'(64 * layout.amplitude));
     write_reg(REG_WEDGE_LEN, 32'(layout.wedge_words));
     write_reg(REG_WEDGES, 32'(wedge_count));
-    write_reg(REG_SYNC_WINDOW, (32'(SYNC_WIN) << 16) | 32'(layout.sync_word));
+    write_reg(REG_SYNC_WINDOW, (32'(sync_window) << 16) | 32'(layout.sync_word));
     if (!own_windows) begin
       windows[0] = layout.timing;
       windows[1] = layout.field_a;
@@ -665,7 +668,7 @@ module kamacite_ssw_tb;
 
     // Demodulator, with the trailing reader's delay taken out of the timing
     demod.combine = 0;
-    demod.sync_only = 0;
+    demod.sync_only = sync_only;
     demod.pitch_shift = 5;
     demod.timing_shift = 7;
     demod.offset_r0 = layout.reader_offset[0];
@@ -673,7 +676,7 @@ module kamacite_ssw_tb;
     demod.timing_offset = 64 * (((layout.delay[trailing] + 2) & 3) - 2);
     demod.amp_min = 16;
     demod.timing_tol = 64;
-    write_reg(REG_DEMOD_CTRL, 32'h00007500);
+    write_reg(REG_DEMOD_CTRL, 32'h00007500 | (32'(sync_only) << 4));
     write_reg(REG_READER_OFFSET, {16'(demod.offset_r1), 16'(demod.offset_r0)});
     write_reg(REG_TIMING_OFFSET, 32'(16'(demod.timing_offset)));
     write_reg(REG_QUALITY, 32'h00400010);
@@ -751,6 +754,10 @@ module kamacite_ssw_tb;
     return total;
   endfunction
 
+  // Marks that took the half-sample limit
+  bit mark_limited = 0;
+  int limited_marks = 0;
+
   function automatic longint model_sync_error(longint base);
     longint best;
     longint best_magnitude;
@@ -765,7 +772,9 @@ module kamacite_ssw_tb;
     longint size;
     best = -1;
     best_magnitude = -1;
-    for (longint n = base + 4 * (layout.sync_word - SYNC_WIN) - 1; n < base + 4 * (layout.sync_word + SYNC_WIN) + 3;
+
+    // Search every sample of the words inside the window
+    for (longint n = base + 4 * (layout.sync_word - sync_window); n <= base + 4 * (layout.sync_word + sync_window) + 3;
          n++) begin
       c = sync_correlation(n);
       magnitude = c >= 0 ? c : -c - 1;
@@ -780,13 +789,15 @@ module kamacite_ssw_tb;
     n_term = ym - yp;
     e_term = ym - 2 * y0 + yp;
     fraction = 0;
-    if (n_term != 0) begin
-      if ((n_term < 0 ? -n_term : n_term) >= (e_term < 0 ? -e_term : e_term))
-        size = 32;
+    mark_limited = 0;
+    if (n_term != 0 && e_term != 0) begin
+      mark_limited = (n_term < 0 ? -n_term : n_term) >= (e_term < 0 ? -e_term : e_term);
+      if (mark_limited)
+        size = broken("fraction") ? 31 : 32;
       else
         size = (64 * (n_term < 0 ? -n_term : n_term) + (e_term < 0 ? -e_term : e_term))
                / (2 * (e_term < 0 ? -e_term : e_term));
-      fraction = (n_term * e_term > 0) ? -size : size;
+      fraction = (n_term * e_term > 0) ? size : -size;
     end
     return signed_bits(64 * (best - base) + fraction - (256 * layout.sync_word + 128), 16);
   endfunction
@@ -800,6 +811,9 @@ module kamacite_ssw_tb;
     longint sine;
     longint cosine;
     longint x;
+    longint sync_error;
+    bit found;
+    demod_result_t result;
     base = wedge_base(p);
     for (int f = 0; f < 3; f++) begin
       start = base + 4 * (layout.sync_word + 1 + windows[f].start);
@@ -816,7 +830,12 @@ module kamacite_ssw_tb;
         end
       end
     end
-    return demod_wedge(demod, acc, field_present, !runout.defects[p % layout.wedges], model_sync_error(base));
+    found = !runout.defects[p % layout.wedges];
+    sync_error = model_sync_error(base);
+    result = demod_wedge(demod, acc, field_present, found, sync_error);
+    if (found && mark_limited)
+      limited_marks++;
+    return result;
   endfunction
 
   // Per-wedge scoreboard
@@ -2071,6 +2090,146 @@ module kamacite_ssw_tb;
     $display("[%0t] bist: every sample macro kept the one row that test_mode held", $time);
   endtask
 
+  // Push marks past the late edge of a one-word sync window
+  // The window is the expected word alone, so its last eligible position lies one sample after the nominal
+  // peak. A timing runout of 2.5 samples carries the marks of wedges 5 to 11 one to one and a half samples
+  // past it. The peak search then keeps a point on the ramp, where |N| >= |E| and the fraction takes its
+  // half-sample limit. Take the timing from the sync mark alone, because the timing burst would otherwise
+  // hide an error of the fraction.
+  localparam int EDGE_RUNOUT = 160;
+
+  task automatic run_sync_edge();
+    runout_t eccentric;
+    eccentric = empty_runout();
+    eccentric.radial_cos[0] = 200;
+    eccentric.timing_sin[0] = EDGE_RUNOUT;
+    sync_window = 0;
+    sync_only = 1;
+    start_running(default_layout(), eccentric, 32, 700, 8);
+    $display("[%0t] sync_edge: one-word sync window, timing runout %0d/64 sample", $time, EDGE_RUNOUT);
+    score_results(cycle + 20 * layout.wedge_words);
+    finish_scoring();
+    $display("sync_edge: %0d of %0d wedges correct, %0d marks at the half-sample limit", correct, presented,
+             limited_marks);
+    check(limited_marks >= 4, $sformatf("only %0d marks took the half-sample limit", limited_marks));
+    check(correct == presented && presented >= 16,
+          $sformatf("%0d of %0d wedges correct with marks past the window edge", correct, presented));
+  endtask
+
+  // Wait for the next rise of wr_gate, at most `wedges_limit` wedges
+  task automatic wait_gate_rise(int wedges_limit, output bit seen);
+    longint limit;
+    limit = cycle + longint'(wedges_limit) * layout.wedge_words;
+    fork
+      score_results(limit);
+    join_none
+    while (wr_gate && cycle < limit)
+      @(posedge clk_sample);
+    while (!wr_gate && cycle < limit)
+      @(posedge clk_sample or posedge wr_gate);
+    disable fork;
+    seen = wr_gate;
+  endtask
+
+  function automatic logic [31:0] write_ctrl_word(bit enable);
+    return {16'h0, 8'(TEMPLATE_LENGTH), 4'(TEMPLATE_NUMBER), 3'd0, enable};
+  endfunction
+
+  // Clear WRITE_CTRL.enable within a few cycles of a gate rise, before the loop has measured the event of
+  // that gate. The loop sends its next descriptor 11 cycles after the event arrives, which is at least
+  // 13 cycles after the event point and 10 after the rise, and a write lands 4 cycles after its data word.
+  // The write side then holds no descriptor, so no gate may rise until the loop has locked again.
+  task automatic run_write_restart();
+    runout_t eccentric;
+    bit seen;
+    int rises;
+    eccentric = empty_runout();
+    eccentric.radial_cos[0] = 200;
+    eccentric.timing_sin[0] = 40;
+    start_running(default_layout(), eccentric, 32, 700, 8);
+    $display("[%0t] write_restart: running until the write loop locks", $time);
+    for (int k = 0; k < 4; k++) begin
+      send_word(1, header(OP_WRITE, TARGET_REG, 0, REG_WRITE_CTRL, 1));
+      wait_gate_rise(24, seen);
+      check(seen, $sformatf("no wr_gate within 24 wedges before restart %0d", k));
+      repeat (k)
+        @(posedge clk_sample);
+      send_word(0, write_ctrl_word(0));
+      gate_quiet_until = 1.0e30;
+      rises = gate_rise_count;
+      score_results(cycle + 3 * layout.wedge_words);
+      check(gate_rise_count == rises + (broken("restart") ? 1 : 0),
+            $sformatf("%0d wr_gate rises in the three wedges after WRITE_CTRL.enable was cleared",
+                      gate_rise_count - rises));
+      $display("[%0t] write_restart: loop stopped %0d cycles after a gate rise, %0d rises in the next three wedges",
+               $time, k, gate_rise_count - rises);
+      write_reg(REG_WRITE_CTRL, write_ctrl_word(1));
+      gate_quiet_until = $realtime + 8.0 * real'(layout.wedge_words) * period_ns;
+    end
+
+    // The loop must lock again after the last restart
+    wait_gate_rise(24, seen);
+    check(seen, "no wr_gate within 24 wedges of the last restart");
+    score_results(cycle + 2 * layout.wedge_words);
+    finish_scoring();
+    $display("write_restart: %0d of %0d wedges correct, %0d wr_gate rises checked", correct, presented, gate_checked);
+    check(correct == presented, $sformatf("%0d of %0d wedges disagree with the model", presented - correct, presented));
+  endtask
+
+  // Run scan_clk at the shift period
+  localparam real SCAN_PERIOD = 40.0;
+  bit scan_clock_on = 0;
+
+  initial begin
+    wait (scan_clock_on);
+    forever
+      #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // Count the scan_clk edges that the write root passes, with the write domain's BIST in test mode
+  // test_mode rises just after a fall of scan_clk. The write root drops clk_write at its second falling
+  // edge, within 16 ns, and takes scan_clk at the second falling edge of scan_clk after that. bist_start
+  // rises in the high phase in between, so the first scan_clk rise after it does not reach the domain.
+  // BIST then holds done low for 2,575 edges (two synchronizer stages and 2,573 cycles of March C-).
+  localparam int SCAN_SWITCH_RISES = 1;
+  localparam int BIST_WRITE_EDGES = 2575;
+
+  task automatic run_scan_clock();
+    int rises;
+    scan_clock_on = 1;
+    repeat (4)
+      @(negedge scan_clk);
+    #1.0;
+    test_mode = 1;
+    $display("[%0t] scan_clock: test_mode raised with scan_clk running at %0.1f ns", $time, SCAN_PERIOD);
+    @(posedge scan_clk);
+    #(SCAN_PERIOD / 4.0);
+    bist_start = 1;
+    rises = 0;
+    while (!bist_done_write && rises < BIST_WRITE_EDGES + 100) begin
+      @(posedge scan_clk);
+      #1.0;
+      rises++;
+    end
+    $display("[%0t] scan_clock: bist_done_write rose at scan_clk rise %0d after bist_start", $time, rises);
+    check(rises == SCAN_SWITCH_RISES + BIST_WRITE_EDGES + (broken("scan_switch") ? 1 : 0),
+          $sformatf("bist_done_write at scan_clk rise %0d after bist_start", rises));
+    check(bist_fail_write, "BIST of TPL passed although test_mode holds its memory enables low");
+
+    // Return to functional mode through a reset, with the write root back on clk_write
+    @(negedge scan_clk);
+    #1.0;
+    test_mode = 0;
+    bist_start = 0;
+    reset_both();
+    check(!bist_done_write && !bist_fail_write, "BIST flags of the write domain survive the reset");
+    write_wgen_ctrl(32'h00000005);
+    repeat (40)
+      @(posedge clk_write);
+    check(!wr_gate && wr_nibble == 4'h5, $sformatf("idle nibble %h after test mode and WGEN_CTRL = 5", wr_nibble));
+    $display("[%0t] scan_clock: write domain runs on clk_write again", $time);
+  endtask
+
   initial begin
     $timeformat(-9, 0, " ns", 10);
     if (!$value$plusargs("test=%s", test_name))
@@ -2091,6 +2250,9 @@ module kamacite_ssw_tb;
       "reset_write": run_reset_write();
       "bist": run_bist();
       "test_mode": run_test_mode();
+      "sync_edge": run_sync_edge();
+      "write_restart": run_write_restart();
+      "scan_clock": run_scan_clock();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finished = 1;
