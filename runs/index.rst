@@ -117,6 +117,60 @@ run that decided something follows the table.
      - 0 router violations
      - see record
      - not measured
+   * - ``grt-5``
+     - between ``2f0dbb7`` and ``fb60acb``
+     - Global route, first routes, BIST cone held through the scan path
+     - -1.022 / +1.442
+     - -20.06
+     - -0.214 / +0.156
+     - 2,592 (first)
+     - not run
+     - not measured
+   * - ``grt-6``
+     - between ``2f0dbb7`` and ``fb60acb``
+     - As ``grt-5``, slot 96 um
+     - -4.118 / +0.886
+     - -576.5
+     - -0.263 / +0.099
+     - 1,015 (first)
+     - not run
+     - not measured
+   * - ``grt-7``
+     - between ``2f0dbb7`` and ``fb60acb``
+     - Global route, first routes, cone stops at scan inputs, slot 48 um
+     - -3.306 / +1.613
+     - -55.21
+     - -0.373 / +0.147
+     - 2,634 (first)
+     - not run
+     - not measured
+   * - ``grt-8``
+     - between ``2f0dbb7`` and ``fb60acb``
+     - As ``grt-7``, slot 96 um
+     - -1.852 / +1.420
+     - -21.83
+     - -0.187 / +0.152
+     - 730 / 1,067
+     - not run
+     - not measured
+   * - ``grt-9``
+     - between ``2f0dbb7`` and ``fb60acb``
+     - As ``grt-8``, frequency-word pins south of the TM quad
+     - -3.944 / not recorded
+     - -180.0
+     - +0.006 / not recorded
+     - 587 (first)
+     - not run
+     - not measured
+   * - ``grt-10``
+     - ``fb60acb``
+     - Global route, slot 144 um, east gap 60 um
+     - -1.966 / +0.669
+     - -23.65
+     - +0.024 / +0.152
+     - 39 / 45
+     - not run
+     - not measured
 
 Records
 -------
@@ -128,10 +182,14 @@ Records
 * ``grt_1.rst``: the first global routes, which overflow at the macro channels' mouths.
 * ``grt_2.rst``: global routes after the floorplan change, runs ``grt-2`` to ``grt-4``.
 * ``signoff_0.rst``: the first full sign-off run of a routed block, with every failing class.
+* ``grt_10.rst``: the nets across the TM quad's inner row, and the slot and gap that let them pass, runs
+  ``grt-5`` to ``grt-10``.
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
-branches), ``mut-2`` (``--only mutants`` on the same runs: 23 of 30 and 15 of 20 caught). ``grid-est`` is
+branches), ``mut-2`` (``--only mutants`` on the same runs: 23 of 30 and 15 of 20 caught), and on the twelve
+runs of ``eb1da8a``: ``bench-4`` (``--only design,bench``, 14 and 17 items), ``cov-2`` (97.9% of lines,
+96.4% of branches) and ``mut-3`` (26 of 30 and 16 of 20 caught). ``grid-est`` is
 an estimate of the grid by ``analyze_power_grid`` on the ``grt-2`` database before the tap bars, with the
 typical Liberty and default activity (98.5 mW): Metal1 rails at up to 3.1 times their derated current
 beside the taps, static drop 0.79% (VDD) and 0.88% (VSS).
