@@ -49,6 +49,11 @@ reason = "each domain's pin reset, released through its own reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_reset_sync_sample.u_port", "u_reset_sync_write.u_port"]
+reason = "each domain's port reset, which the other domain reads as its reset notice through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["bist_done_write", "bist_fail_write", "cfg_ack", "cfg_req", "desc_ack", "desc_req", "gate_event"]
 reason = "handshake and flag bits between the sample and write domains, each through a two-flop synchronizer"
 

@@ -222,7 +222,7 @@ Resets
 While the sample domain is in reset ``cmd_ready`` is low, from the first instant of the reset, because
 its flop is cleared by the port reset. The reset clears the decoder, its input buffer, the read-back words
 that were waiting and every register of this section, so ``run`` falls. A packet in progress when the reset
-began can be partly carried out. ``cmd_ready`` rises one cycle after the sample domain leaves reset, the
+began can be partly carried out. ``cmd_ready`` rises two cycles after the sample domain leaves reset, the
 decoder drops words until one marked by ``cmd_first``, and the first word on the result port is the
 sample-reset notice (tag 3), sent by ``result_out``. Resend the packet that the reset cut off.
 
