@@ -171,6 +171,15 @@ run that decided something follows the table.
      - 39 / 45
      - not run
      - not measured
+   * - ``signoff-1``
+     - flow ``eeef381``, sign-off at ``eb1da8a``
+     - Detailed route, GDS, full sign-off
+     - -5.525 / met (extracted)
+     - -1,126
+     - met in ``func``; ``shift`` -0.154
+     - 0 router violations
+     - clean
+     - 1.384 (final)
 
 Records
 -------
@@ -182,6 +191,7 @@ Records
 * ``grt_1.rst``: the first global routes, which overflow at the macro channels' mouths.
 * ``grt_2.rst``: global routes after the floorplan change, runs ``grt-2`` to ``grt-4``.
 * ``signoff_0.rst``: the first full sign-off run of a routed block, with every failing class.
+* ``signoff_1.rst``: the full sign-off run of the committed flow's routed block, with every failing class.
 * ``grt_10.rst``: the nets across the TM quad's inner row, and the slot and gap that let them pass, runs
   ``grt-5`` to ``grt-10``.
 
@@ -193,3 +203,7 @@ runs of ``eb1da8a``: ``bench-4`` (``--only design,bench``, 14 and 17 items), ``c
 an estimate of the grid by ``analyze_power_grid`` on the ``grt-2`` database before the tap bars, with the
 typical Liberty and default activity (98.5 mW): Metal1 rails at up to 3.1 times their derated current
 beside the taps, static drop 0.79% (VDD) and 0.88% (VSS).
+
+Two short runs followed ``signoff-1`` on its layout: ``cross-1`` (``signoff run --only crossings`` with the
+port-reset crossings listed, PASS) and ``record-1`` (``signoff run --record --only
+design,bench,size,placement,routing,power,slack,exceptions``, which wrote ``runs/signoff.csv``).

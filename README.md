@@ -8,7 +8,7 @@ clock and the write gate so that the final wedges are written on true circles at
 flat block, `kamacite_ssw`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a write clock of up to
 125 MHz and twelve single-port SRAM macros.
 
-![Routed layout of run signoff-0](runs/routed.png)
+![Routed layout of run signoff-1](runs/routed.png)
 
 The specification is `doc/plan.rst` (units, pipeline, memories, floorplan and clocking) and
 `doc/interface.rst` (ports, packets, registers and result words). `doc/design_review.rst` lists the review
@@ -17,33 +17,35 @@ findings and the run that covers each. `runs/` holds the record of every run tha
 ## Targets and results
 
 Figures name the run in `runs/index.rst` that gave them. Timing is at the slow corner with 5% derates and
-the specification's uncertainties. `signoff-0` is the first full sign-off run of a routed block; its
-database came from scripts between commits `e4e032a` and `a2e41d5` (`runs/signoff_0.rst` lists the
-differences), so it shows every class of miss but is not a rebuild of the committed flow.
+the specification's uncertainties. `signoff-1` is the full sign-off run of the block that the committed
+flow routed (commit `eeef381`, sign-off configuration of `eb1da8a`), in both modes at the slow, typical
+and fast corners.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 57,601 at `LANES` = 2 | `place-3` | met |
-| Starting utilization | 53% | 52.94% | `place-3` | met |
-| Core outline | 1.4:1 wide | 2,177.76 x 1,557.36 um, 1.398:1; die 3.477 mm2 | `place-3` | met |
-| Pin-to-result latency | at most 24 cycles | 23 cycles | `bench-3` | met |
-| Wedge throughput, sustained write pass | 100% | 100% | `bench-3` | met |
-| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `bench-3` | met |
-| Line and branch coverage | 90% each | 97.9% and 96.4% | `cov-1` | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 23 of 30 / 15 of 20 | `mut-2` | open |
-| Global-route overflow | none | 871 | `grt-4` | open |
-| Router violations | none | 0 | `signoff-0` | met |
-| Setup and hold after routing, both modes, every corner | no violation | setup -4.09 ns (func, BIST compare); shift setup and hold misses | `signoff-0` | open |
-| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 3.085 / 1.251 ns | `signoff-0` | open |
-| Skew per domain, SRAM clock pins included | 0.6 ns | 1.056 / 0.171 ns | `signoff-0` | open |
-| Static IR drop at the workload's power (124 mW) | 1.6% per rail | 0.65% VDD, 1.37% VSS | `signoff-0` | met |
-| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails beside the taps at up to 338% of it, before the tap bars | `signoff-0` | open |
-| Clock-trunk current | same limit | at most 17.4% of it; six short pieces at default width | `signoff-0` | open |
-| Routing layers | signals Metal2 to Metal5, supply to TopMetal1 | as planned | `grt-4` | met |
-| LVS | clean | clean | `signoff-0` | met |
-| DRC | clean | clean (density not checked) | `signoff-0` | met |
+| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 57,603 at `LANES` = 2 | `grt-10` | met |
+| Starting utilization | 53% | 52.94% | `grt-10` | met |
+| Core outline | 1.4:1 wide | 2,177.76 x 1,557.36 um, 1.398:1; die 3.477 mm2 | `grt-10` | met |
+| Pin-to-result latency | at most 24 cycles | 23 cycles | `bench-4` | met |
+| Wedge throughput, sustained write pass | 100% | 100% | `bench-4` | met |
+| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `bench-4` | met |
+| Line and branch coverage | 90% each | 97.9% and 96.4% | `cov-2` | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | `mut-3`, `signoff-1` | met |
+| Global-route overflow | none | 45 | `grt-10` | open |
+| Router violations | none | 0 | `signoff-1` | met |
+| Setup and hold after routing, both modes, every corner | no violation | `func` setup -5.53 ns (TM reads, 1,017 endpoints); `shift` hold -0.154 ns (3 endpoints) | `signoff-1` | open |
+| Slew and capacitance | Liberty limits | 759 slew and 279 capacitance misses at the slow corner | `signoff-1` | open |
+| Antenna ratio | 200 | 6 nets over, up to 440 | `signoff-1` | open |
+| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 3.087 / 2.308 ns | `signoff-1` | open |
+| Skew per domain, SRAM clock pins included | 0.6 ns | 0.943 / 0.414 ns | `signoff-1` | open |
+| Static IR drop at the workload's power (128.98 mW) | 1.6% per rail | 0.625% VDD, 0.864% VSS | `signoff-1` | met |
+| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails beside the taps at up to 304% of it; every other layer at most 68.2% | `signoff-1` | open |
+| Clock-trunk current | same limit | at most 17.9% of it; six short Metal2 pieces at default width | `signoff-1` | open |
+| Routing layers | signals Metal2 to Metal5, supply to TopMetal1 | as planned | `signoff-1` | met |
+| LVS | clean | clean | `signoff-1` | met |
+| DRC | clean | clean (density not checked) | `signoff-1` | met |
 
-The block is not signed off: `signoff-0` ends in `SIGNOFF FAIL`, and every class of miss stands in
+The block is not signed off: `signoff-1` does not end in `SIGNOFF PASS`, and every miss stands in
 `signoff/pending` with its cause.
 
 ## Tools
@@ -66,7 +68,7 @@ The test command that continuous integration runs is
 It runs `signoff run signoff/kamacite_ssw.toml --only lock,design,bench`, `--only coverage` and
 `--only mutants` on the sources beside the flow through global placement (`make place`), then `signoff run --early` on the placed
 database, the floorplan and scan check (`make check-floorplan`) and the SRAM-pin check
-(`make check-sram-pins`). It prints `N passed, N failed` and fails on any failed step. It takes about 25
+(`make check-sram-pins`). It prints `N passed, N failed` and fails on any failed step. It takes about 30
 minutes on a machine with 15 cores, most of it in the mutant runs.
 
 The flow stages run from the repository root and write to `build/kamacite_ssw/`:
@@ -108,25 +110,34 @@ says how each was seen to fail on a bad input.
 
 The RTL is frozen from commit `a2e41d5`. The 53% outline of its 57,601 logic cells gives a core of
 2,177.76 x 1,557.36 um in a die of 2,200.44 x 1,580.04 um (3.477 mm2). An RTL change after the freeze needs
-a reason from a report, a review or a failing test, named in its commit.
+a reason from a report, a review or a failing test, named in its commit. One has followed: the port reset
+of each reset synchronizer became a two-stage chain (commit `2f0dbb7`, for the crossing check of
+`signoff-0`), which gives 57,603 logic cells and the same outline.
 
 ## Open items
 
 Every miss stands in `signoff/pending`, one row each with its figure and cause, those of the project's own
-scripts under keys without a colon. The main ones, from `signoff-0` and `grt-4`:
+scripts under keys without a colon. The main ones, from `signoff-1`:
 
-- Global routing of the committed flow still overflows by 871, over the TM quad's inner row, and its
-  detailed route levels off at about 550 violations, so the routed database of `signoff-0` comes from the
-  earlier `grt-2` routes. The next floorplan step is a wider TM channel or a third access slot.
-- Setup misses in `func` at up to -4.09 ns, led by the BIST compare from the free BIST registers to the
-  miss bits, and slew and capacitance misses on the SRAM nets. Repair runs only before the second global
-  route, and no ECO stage on the routed database exists yet.
-- The sample clock's gated lane trees arrive up to 0.35 ns after the free registers of the same branch,
-  which with the trunk's branch order gives 1.06 ns of skew against 0.6.
-- The reset synchronizers' port flop does not form a pure synchronizer chain for the crossing check.
-- The RTL check cannot match 1,751 registers of the final netlist to the RTL; synthesis is to keep the
-  flop names.
-- Mutants: 23 of 30 caught against 26.
+- The TM reads miss setup by up to 5.53 ns on the extracted routes. The bank mux spans the 144 um slot
+  between the quad's columns, an `a22oi_1` drives 489 fF across it, and the SRAM outputs carry up to
+  491 fF, because the cells moved into the channel keep the x that global placement gave them. The fix is
+  to place each bit's mux, BIST register and read register beside the bit's SRAM pins, with a buffer at
+  each pin, and to repair on the routed block.
+- 759 slew and 279 capacitance misses, mostly on the SRAM nets. Repair runs before the second global route
+  only, and the flow has no repair on the routed block: an ECO stage was tried and taken out again,
+  because its detailed route started over on every net (commit `eeef381`).
+- Six nets over the antenna ratio after one round of repair.
+- `desc_ack` misses hold by 0.154 ns in shift mode, where both trees run on `scan_clk`.
+- `scan_clk` has 204.5 ps of slew against 150 at the sample clock mux's scan side.
+- The RTL check finds 1,923 registers whose next state differs, while `equiv` and the gate-level runs
+  pass; the cause is not yet found.
+- 45 overflow remain at global route over the TM quad's inner row; the detailed route cleared them.
+- The sample clock's skew is 0.943 ns against 0.6 and its insertion 3.087 ns against 3.0.
+- The Metal1 rails beside the supply taps carry up to 304% of their derated EM limit, after the Metal5 tap
+  bars took the worst from 338% and the count of rail segments over from 6,840 to 2,137.
+- Six Metal2 pin-access pieces of the sample-clock trunk, 1.9 to 2.7 um long, are at the default width.
+- `runs/signoff.csv`, which the record check reads, was first written after `signoff-1` (run `record-1`).
 
 Known weaknesses, not yet addressed:
 
@@ -135,9 +146,8 @@ Known weaknesses, not yet addressed:
   both readers unusable for that wedge. It can happen only with `LANES` of 4 or more.
 - The restructured CORDIC in `burst_demod` was compared with the previous one over 1.6 million random
   cycles, not proved equivalent: the proof did not finish.
-- Seven drawn and five control mutants survive the testbench (`signoff/pending`). Five of them are judged
-  unable to change any output by reading the RTL, not by a finished proof, and mutant 17 needs a run on
-  `scan_clk`, which `design.json` gives no period.
-- The grid's Metal1 rails were over their EM limit in an estimate before the Metal5 tap bars were added
-  (run `grid-est`); the bars have not yet been judged on a routed block.
-- CI takes about 25 minutes against the 20 aimed at, most of it in the mutant runs.
+- Four drawn and four control mutants survive the testbench. Mutants 8, 14, 15 and 16 are judged unable to
+  change any output by reading the RTL, not by a finished proof.
+- `write_restart` has about one cycle of margin at its three-cycle delay, and `scan_clock` assumes a fixed
+  phase between `clk_write` and `scan_clk`.
+- CI takes about 30 minutes against the 20 aimed at, most of it in the mutant and coverage runs.
