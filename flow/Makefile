@@ -92,6 +92,7 @@ check-sram-pins: $(BUILD_DIR)/1_synth.v
 cts: $(BUILD_DIR)/5_cts.odb
 global-route: $(BUILD_DIR)/6_grt.odb
 route: $(BUILD_DIR)/7_route.odb
+patch: $(BUILD_DIR)/7_patch.odb
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 
 CORNER_LIBS := $(FAST_LIB) $(MACRO_FAST_LIBS) flow/scripts/corners.tcl
@@ -112,7 +113,7 @@ $(BUILD_DIR)/5_shift.odb: $(BUILD_DIR)/5_shift.stamp
 
 # Global route
 $(BUILD_DIR)/6_grt.stamp: $(BUILD_DIR)/5_shift.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_shift.odb flow/scripts/global_route.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS LAYER_ADJUSTMENTS GRT_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN REPAIR_UTILIZATION MAX_WIRE_LENGTH)
+	$(call stamp,$(BUILD_DIR)/5_shift.odb flow/scripts/global_route.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS LAYER_ADJUSTMENTS GRT_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN REPAIR_UTILIZATION MAX_WIRE_LENGTH READ_MUX_SLEW READ_MUX_BUFFER SRAM_INPUT_SLEW SRAM_INPUT_BUFFER MACRO_HALO)
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_grt.stamp
 	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(LOGS)/6_grt.log
@@ -129,9 +130,16 @@ $(BUILD_DIR)/7_route.shift: $(BUILD_DIR)/7_route.odb flow/scripts/route_shift.tc
 	$(OPENROAD) flow/scripts/route_shift.tcl 2>&1 | tee $(LOGS)/7_route_shift.log
 	touch $@
 
+# Minimum-area patches on the routed block
+$(BUILD_DIR)/7_patch.stamp: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_route.odb flow/scripts/patch.tcl flow/scripts/min_area.py $(COMMON),PATCH_LAYERS)
+
+$(BUILD_DIR)/7_patch.odb: $(BUILD_DIR)/7_patch.stamp
+	$(OPENROAD) flow/scripts/patch.tcl 2>&1 | tee $(LOGS)/7_patch.log
+
 # Fill, final views and GDS
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.shift FORCE
-	$(call stamp,$(BUILD_DIR)/7_route.odb flow/scripts/final.tcl flow/scripts/stream.py $(COMMON) $(CORNER_LIBS) $(SDC) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP),FILL_CELLS)
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_patch.odb $(BUILD_DIR)/7_route.shift FORCE
+	$(call stamp,$(BUILD_DIR)/7_patch.odb flow/scripts/final.tcl flow/scripts/stream.py $(COMMON) $(CORNER_LIBS) $(SDC) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP),FILL_CELLS)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/final.stamp
 	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOGS)/final.log

@@ -113,6 +113,13 @@ export ROUTE_SETUP_MARGIN = 0.3
 export ROUTE_HOLD_MARGIN = 0.15
 # Longest wire that repair leaves unbuffered on the global routes, in um
 export MAX_WIRE_LENGTH  = 1000
+# Slew on the global routes over which a bank mux first-level output gets a
+# buffer beside its cell, and an SRAM input a buffer at its pin, in ns (the
+# SRAM inputs allow 0.595 ns: three quarters of it)
+export READ_MUX_SLEW    = 0.5
+export READ_MUX_BUFFER  = sg13g2_buf_4
+export SRAM_INPUT_SLEW  = 0.45
+export SRAM_INPUT_BUFFER = sg13g2_buf_4
 export GRT_ITERATIONS   = 15
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN   = 20
@@ -122,6 +129,10 @@ export ROUTE_THREADS    = 12
 export ROUTE_DEFAULT_VIAS = Via1_YY_s Via2_YX_s Via3_XY_s Via4_YX_s
 # The router stops early once no violation is left
 export ROUTE_ITERATIONS = 20
+
+# Minimum-area patches after detailed routing: the layers searched for
+# islands of routing under the LEF's AREA (patch stage)
+export PATCH_LAYERS     = Metal2 Metal3 Metal4 Metal5
 
 # Final
 # No decap among the fillers, since its Metal1 breaks spacing to routed wires

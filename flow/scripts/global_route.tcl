@@ -29,6 +29,96 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -ve
 estimate_parasitics -global_routing
 report_slack first_routes
 
+# Put a buffer between a net's driver and the given loads
+# The buffer is made and joined in the database at the given point and
+# legalized with the next detailed placement. (insert_buffer legalizes each
+# buffer as it goes and stops with a floating-point fault in the detailed
+# placer on this block.)
+proc split_net {net loads master_name name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType SIGNAL
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Buffer the bank mux's first level where it drives the slot
+# The first level of each bank mux (an a22oi_1, the kit's only size) sits
+# between the even and the odd column's pin buffers and drives the wire
+# across the slot to the level at the read register: 80 fF and a 1.06 ns slew
+# on the global routes, 96 fF and 1.26 ns extracted, the two failing reads of
+# run signoff-5. Repair on the global routes only resizes, and this cell has
+# no larger size. Each first-level cell whose output slew on the global
+# routes is over the given figure gets a buffer beside it for the wire.
+proc buffer_read_mux {slew master} {
+    set block [ord::get_db_block]
+    set done {}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match sram_out_* [$inst getName]]} continue
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load getIoType] ne "INPUT"} continue
+            set cell [$load getInst]
+            if {[[$cell getMaster] isBlock] || [[$cell getMaster] isSequential] || [dict exists $done [$cell getName]]} continue
+            dict set done [$cell getName] 1
+            foreach output [$cell getITerms] {
+                set net [$output getNet]
+                if {[$output getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+                if {[get_property [get_pins [$cell getName]/[[$output getMTerm] getName]] slew_max] <= $slew} continue
+                set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+                lassign [$cell getLocation] x y
+                split_net $net $loads $master "[regsub -all {[^A-Za-z0-9_]} [$cell getName] _]_slot_buffer" $x $y
+                incr count
+            }
+        }
+    }
+    puts "grt: $count bank mux outputs over $slew ns buffered beside their cells"
+}
+
+# Buffer SRAM inputs with slow edges at their pins
+# An SRAM input allows 0.595 ns of slew. Data inputs shared by the even and
+# odd macros of a bank span up to 650 um, and the resizer's buffers on such a
+# net are rerouted round the macro's keep-out, so that the pin still saw
+# 0.86 ns after repair (run signoff-5: six pins over the limit extracted).
+# Each SRAM input whose slew on the global routes is over the given figure
+# gets its own buffer in the first row outside the keep-out on the pin's side.
+proc buffer_sram_inputs {slew master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
+    set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+    set count 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set name [[$iterm getMTerm] getName]
+            if {[get_property [get_pins [$macro getName]/$name] slew_max] <= $slew} continue
+            set pin_box [$iterm getBBox]
+            if {[$pin_box yCenter] > ([$box yMin] + [$box yMax]) / 2} {
+                set y [expr {[$box yMax] + $halo}]
+            } else {
+                set y [expr {[$box yMin] - $halo - $row_height}]
+            }
+            split_net $net [list $iterm] $master "[regsub -all {[^A-Za-z0-9_]} [$macro getName]_$name _]_in_buffer" \
+                [$pin_box xCenter] $y
+            incr count
+        }
+    }
+    puts "grt: $count SRAM inputs over $slew ns buffered at their pins"
+}
+
 # Repair on the global routes
 # Routed nets detour round the macros, so long nets need buffers that the
 # placement estimate did not call for. The resizer reroutes each net that it
@@ -44,6 +134,9 @@ repair_setup $::env(SETUP_MARGIN) $::env(REPAIR_UTILIZATION) 1
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_utilization $::env(REPAIR_UTILIZATION)
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+buffer_read_mux $::env(READ_MUX_SLEW) $::env(READ_MUX_BUFFER)
+buffer_sram_inputs $::env(SRAM_INPUT_SLEW) $::env(SRAM_INPUT_BUFFER)
+connect_supplies
 global_route -start_incremental
 detailed_placement
 check_placement

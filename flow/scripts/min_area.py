@@ -1,0 +1,282 @@
+"""Find routed metal islands under the minimum area and plan a patch for each.
+
+Usage: klayout -b -zz -rd def_file=DEF -rd lef_files=LEF,... -rd layers=Metal2,...
+       -rd output=OUT.tsv -r min_area.py
+
+The detailed router leaves a small island of metal where a via of the layer
+below and a via of the layer above stand at one point with no wire between
+them on the layer: on Metal2 the pads of a Via1_YY and a Via2_YX_s make an
+island of 0.21 x 0.29 um (0.061 um2) against the minimum area of 0.144 um2
+in the technology LEF. Pin access places such stacks by the thousand, and
+its own check leaves minimum area out.
+
+This script reads the routed DEF over the kit's LEFs, merges every shape of
+each named layer (wires, vias, special nets, cell and SRAM pins and
+obstructions), and takes each merged island that is under the layer's AREA
+and is made of routing alone (it touches no cell or SRAM geometry). For each
+it plans one rectangle of the island's width along the layer's preferred
+direction, long enough to bring the island to the minimum area, and keeps
+the first position (centred, then flush with either end, then shifted in
+grid steps) whose rectangle keeps the layer's minimum spacing to every other
+island. Islands with no such position are written as unpatched, with the
+reason. The owning net of an island is the net of the via that stands
+inside it and has a pad on the layer, read from the DEF's NETS section
+(another net's via of other layers may stand at the same point).
+
+OUT.tsv has one row per island:
+  patch  NET LAYER X Y DX1 DY1 DX2 DY2   (a rectangle relative to the via point X Y, in DEF units)
+  left   NET LAYER X Y REASON
+and a last row 'total LAYER ISLANDS PATCHED LEFT' per layer. The flow's
+patch stage adds each patch to its net's routing as a DEF-style RECT.
+"""
+
+import re
+import sys
+
+import pya as db
+
+
+def lef_rules(lef_files, names):
+    """AREA, smallest SPACING and DIRECTION of each named layer, from the LEFs."""
+    rules = {}
+    for path in lef_files:
+        text = open(path).read()
+        for name in names:
+            block = re.search(r"^\s*LAYER\s+%s\s*$(.*?)^\s*END\s+%s\s*$" % (name, name), text, re.M | re.S)
+            if block is None:
+                continue
+            body = block.group(1)
+            area = re.search(r"^\s*AREA\s+([\d.]+)\s*;", body, re.M)
+            direction = re.search(r"^\s*DIRECTION\s+(\w+)\s*;", body, re.M)
+            spacings = [float(v) for v in re.findall(r"^\s*SPACING\s+([\d.]+)", body, re.M)]
+            table = re.search(r"SPACINGTABLE.*?WIDTH\s+0(?:\.0+)?\s+([\d.\s]+?)(?:WIDTH|;)", body, re.S)
+            if table:
+                spacings += [float(v) for v in table.group(1).split()]
+            if area and direction and spacings:
+                rules[name] = (float(area.group(1)), min(spacings), direction.group(1))
+    missing = [name for name in names if name not in rules]
+    if missing:
+        sys.exit(f"min_area: no AREA, SPACING or DIRECTION for {', '.join(missing)} in the LEFs")
+    return rules
+
+
+def via_points(def_file):
+    """(x, y) -> [(via, net), ...] for every via placed in a regular net's routing."""
+    points = {}
+    in_nets = False
+    net = None
+    x = y = None
+    routing = False
+    token = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)|(\S+)")
+    for line in open(def_file):
+        if not in_nets:
+            if re.match(r"^NETS\s+\d+", line):
+                in_nets = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        stripped = line.strip()
+        if stripped.startswith("- "):
+            net = stripped.split()[1]
+            x = y = None
+            routing = False
+        for px, py, word in token.findall(stripped):
+            if px:
+                if routing:
+                    x = x if px == "*" else int(px)
+                    y = y if py == "*" else int(py)
+            elif word in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+                routing = True
+                x = y = None
+            elif word == "+":
+                routing = False
+            elif x is not None and re.match(r"(Top)?Via\d", word):
+                points.setdefault((x, y), []).append((word, net))
+    return points
+
+
+def main():
+    lef_files = lef_arg.split(",")
+    layers = layer_arg.split(",")
+    rules = lef_rules(lef_files, layers)
+
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lef_files
+    config.read_lef_with_def = False
+    config.produce_via_geometry = True
+    layout = db.Layout()
+    layout.read(def_file, options)
+    top = layout.top_cell()
+    dbu = layout.dbu
+    via_cells = [c.cell_index() for c in layout.each_cell() if c.name.startswith("VIA_")]
+    points = via_points(def_file)
+    if not points:
+        sys.exit("min_area: no routed vias read from the DEF's NETS section")
+
+    out = open(out_file, "w")
+    for name in layers:
+        area, spacing, direction = rules[name]
+        min_area = area / dbu / dbu
+        space = int(round(spacing / dbu))
+        indexes = [i for i in layout.layer_indexes() if layout.get_info(i).name in (name, name + ".PIN")]
+        if not indexes:
+            sys.exit(f"min_area: no layer {name} in the DEF's layout")
+
+        # Every shape of the layer, and the shapes of cells and SRAMs alone
+        everything = db.Region()
+        cells = db.Region()
+        for index in indexes:
+            everything += db.Region(top.begin_shapes_rec(index))
+            shapes = top.begin_shapes_rec(index)
+            shapes.unselect_cells(via_cells)
+            shapes.unselect_cells([top.cell_index()])
+            cells += db.Region(shapes)
+        everything.merge()
+        islands = everything.with_area(None, int(min_area), False)
+        islands = islands.not_interacting(cells)
+
+        # Index every merged polygon, and each patch as it is taken, for the
+        # spacing queries
+        scratch = layout.create_cell(f"min_area_{name}")
+        store = layout.layer()
+        scratch.shapes(store).insert(everything)
+
+        def near(rect):
+            """The stored polygons closer to the rectangle than the spacing."""
+            probe = rect.enlarged(space - 1, space - 1)
+            query = scratch.begin_shapes_rec_touching(store, probe)
+            found = []
+            while not query.at_end():
+                polygon = query.shape().polygon
+                if not (db.Region(polygon) & db.Region(probe)).is_empty():
+                    found.append(polygon)
+                query.next()
+            return found
+
+        def clear(rect, *own):
+            return all(polygon in own for polygon in near(rect))
+
+        buckets = _buckets(points, name)
+        patched = left = 0
+        for island in islands.each():
+            box = island.bbox()
+            owner = next(_inside(buckets, box), None)
+            if owner is None:
+                out.write(f"left\t-\t{name}\t{box.center().x}\t{box.center().y}\tno routed via inside\n")
+                left += 1
+                continue
+            net, x, y = owner
+            vertical = direction == "VERTICAL"
+            chosen = None
+            for along in (vertical, not vertical):
+                for rect in _positions(box, along, min_area):
+                    if (db.Region(island) + db.Region(rect)).merged().area() < min_area:
+                        continue
+                    if clear(rect, island):
+                        chosen = rect
+                        break
+                if chosen is not None:
+                    break
+            # Otherwise grow the island straight out in one direction, step
+            # by step, until it meets a neighbour of its own net, which joins
+            # the two
+            if chosen is None:
+                around = box.enlarged(BRIDGE, BRIDGE)
+                own = [polygon for polygon in near(around) if polygon != island and
+                       {owner for owner, px, py in _inside(buckets, polygon.bbox())
+                        if polygon.inside(db.Point(px, py))} == {net}]
+                for rect in _bridges(box):
+                    if not clear(rect, island, *own):
+                        continue
+                    if any(not (db.Region(polygon) & db.Region(rect)).is_empty() for polygon in own):
+                        chosen = rect
+                        break
+            if chosen is None:
+                out.write(f"left\t{net}\t{name}\t{x}\t{y}\tno position keeps {spacing} um spacing\n")
+                left += 1
+                continue
+            scratch.shapes(store).insert(chosen)
+            out.write(f"patch\t{net}\t{name}\t{x}\t{y}\t{chosen.left - x}\t{chosen.bottom - y}\t"
+                      f"{chosen.right - x}\t{chosen.top - y}\n")
+            patched += 1
+        out.write(f"total\t{name}\t{islands.count()}\t{patched}\t{left}\n")
+        print(f"min_area: {name}: {islands.count()} islands under {area} um2, {patched} patched, {left} left",
+              flush=True)
+    out.close()
+
+
+BUCKET = 2000
+GRID = 5
+# Farthest reach of a bridge to a neighbour of the same net, in DEF units
+BRIDGE = 1000
+
+
+def _positions(box, vertical, min_area):
+    """Rectangles of the island's width that bring it to the minimum area.
+
+    Along the given direction: centred on the island first, then flush with
+    its low and its high end, then shifted in grid steps between those.
+    """
+    width = box.width() if vertical else box.height()
+    reach = box.height() if vertical else box.width()
+    length = max(reach, -(-int(min_area) // width))
+    length += (-length) % (2 * GRID)
+    low = box.bottom if vertical else box.left
+    high = box.top if vertical else box.right
+    starts = [low - (length - reach) // 2 // GRID * GRID, low, high - length]
+    starts += [s for step in range(GRID, length - reach, GRID) for s in (low - step, high - length + step)]
+    for start in starts:
+        if vertical:
+            yield db.Box(box.left, start, box.right, start + length)
+        else:
+            yield db.Box(start, box.bottom, start + length, box.top)
+
+
+def _bridges(box):
+    """The island's box grown out in one direction at a time, in grid steps up
+    to BRIDGE, the shortest first."""
+    for step in range(GRID, BRIDGE + 1, GRID):
+        yield db.Box(box.left, box.bottom, box.right, box.top + step)
+        yield db.Box(box.left, box.bottom - step, box.right, box.top)
+        yield db.Box(box.left, box.bottom, box.right + step, box.top)
+        yield db.Box(box.left - step, box.bottom, box.right, box.top)
+
+
+def via_layers(via):
+    """The two metal layers of a kit via, from its name (Via2_YX_s: Metal2 and Metal3)."""
+    top = re.match(r"TopVia(\d)", via)
+    if top:
+        level = int(top.group(1))
+        return ("Metal5", "TopMetal1") if level == 1 else ("TopMetal1", "TopMetal2")
+    level = int(re.match(r"Via(\d)", via).group(1))
+    return (f"Metal{level}", f"Metal{level + 1}")
+
+
+def _buckets(points, layer):
+    """Via points with a pad on the layer, by square of BUCKET DEF units."""
+    buckets = {}
+    for (x, y), vias in points.items():
+        for via, net in vias:
+            if layer in via_layers(via):
+                buckets.setdefault((x // BUCKET, y // BUCKET), []).append((net, x, y))
+                break
+    return buckets
+
+
+def _inside(buckets, box):
+    """(net, x, y) of each via point inside the box."""
+    for bx in range(box.left // BUCKET, box.right // BUCKET + 1):
+        for by in range(box.bottom // BUCKET, box.top // BUCKET + 1):
+            for net, x, y in buckets.get((bx, by), ()):
+                if box.contains(db.Point(x, y)):
+                    yield net, x, y
+
+
+def_file = globals().get("def_file")
+lef_arg = globals().get("lef_files")
+layer_arg = globals().get("layers")
+out_file = globals().get("output")
+if None in (def_file, lef_arg, layer_arg, out_file):
+    sys.exit("min_area: give def_file, lef_files, layers and output with -rd")
+main()
