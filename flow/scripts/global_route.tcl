@@ -134,10 +134,13 @@ repair_setup $::env(SETUP_MARGIN) $::env(REPAIR_UTILIZATION) 1
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_utilization $::env(REPAIR_UTILIZATION)
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+# The new nets are made inside the incremental route, whose database hooks
+# take them up (made before it, they stopped the detailed placement below
+# with a segmentation fault in the router's dirty-net hook).
+global_route -start_incremental
 buffer_read_mux $::env(READ_MUX_SLEW) $::env(READ_MUX_BUFFER)
 buffer_sram_inputs $::env(SRAM_INPUT_SLEW) $::env(SRAM_INPUT_BUFFER)
 connect_supplies
-global_route -start_incremental
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out/reports/6_grt_congestion.rpt
