@@ -114,12 +114,9 @@ export ROUTE_HOLD_MARGIN = 0.15
 # Longest wire that repair leaves unbuffered on the global routes, in um
 export MAX_WIRE_LENGTH  = 1000
 # Slew on the global routes over which a bank mux first-level output gets a
-# buffer beside its cell, and an SRAM input a buffer at its pin, in ns (the
-# SRAM inputs allow 0.595 ns: three quarters of it)
+# buffer beside its cell, in ns
 export READ_MUX_SLEW    = 0.5
 export READ_MUX_BUFFER  = sg13g2_buf_4
-export SRAM_INPUT_SLEW  = 0.45
-export SRAM_INPUT_BUFFER = sg13g2_buf_4
 export GRT_ITERATIONS   = 15
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN   = 20

@@ -84,41 +84,6 @@ proc buffer_read_mux {slew master} {
     puts "grt: $count bank mux outputs over $slew ns buffered beside their cells"
 }
 
-# Buffer SRAM inputs with slow edges at their pins
-# An SRAM input allows 0.595 ns of slew. Data inputs shared by the even and
-# odd macros of a bank span up to 650 um, and the resizer's buffers on such a
-# net are rerouted round the macro's keep-out, so that the pin still saw
-# 0.86 ns after repair (run signoff-5: six pins over the limit extracted).
-# Each SRAM input whose slew on the global routes is over the given figure
-# gets its own buffer in the first row outside the keep-out on the pin's side.
-proc buffer_sram_inputs {slew master} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set halo [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
-    set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-    set count 0
-    foreach macro [$block getInsts] {
-        if {![[$macro getMaster] isBlock]} continue
-        set box [$macro getBBox]
-        foreach iterm [$macro getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set name [[$iterm getMTerm] getName]
-            if {[get_property [get_pins [$macro getName]/$name] slew_max] <= $slew} continue
-            set pin_box [$iterm getBBox]
-            if {[$pin_box yCenter] > ([$box yMin] + [$box yMax]) / 2} {
-                set y [expr {[$box yMax] + $halo}]
-            } else {
-                set y [expr {[$box yMin] - $halo - $row_height}]
-            }
-            split_net $net [list $iterm] $master "[regsub -all {[^A-Za-z0-9_]} [$macro getName]_$name _]_in_buffer" \
-                [$pin_box xCenter] $y
-            incr count
-        }
-    }
-    puts "grt: $count SRAM inputs over $slew ns buffered at their pins"
-}
-
 # Repair on the global routes
 # Routed nets detour round the macros, so long nets need buffers that the
 # placement estimate did not call for. The resizer reroutes each net that it
@@ -137,9 +102,11 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 # The new nets are made inside the incremental route, whose database hooks
 # take them up (made before it, they stopped the detailed placement below
 # with a segmentation fault in the router's dirty-net hook).
+# Buffers at the SRAM data inputs were tried here too: 35 of them in the TM
+# channel's rows put nets of the channel on global routes of 1.7 mm for
+# 84 um and slews of up to 4.9 ns (a clean build at commit 756e20c).
 global_route -start_incremental
 buffer_read_mux $::env(READ_MUX_SLEW) $::env(READ_MUX_BUFFER)
-buffer_sram_inputs $::env(SRAM_INPUT_SLEW) $::env(SRAM_INPUT_BUFFER)
 connect_supplies
 detailed_placement
 check_placement
