@@ -113,10 +113,6 @@ export ROUTE_SETUP_MARGIN = 0.3
 export ROUTE_HOLD_MARGIN = 0.15
 # Longest wire that repair leaves unbuffered on the global routes, in um
 export MAX_WIRE_LENGTH  = 1000
-# Slew on the global routes over which a bank mux first-level output gets a
-# buffer beside its cell, in ns
-export READ_MUX_SLEW    = 0.5
-export READ_MUX_BUFFER  = sg13g2_buf_4
 export GRT_ITERATIONS   = 15
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN   = 20
