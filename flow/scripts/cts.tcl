@@ -357,15 +357,10 @@ foreach inst [$block getInsts] {
     set pin_y [$pin_box yCenter]
 
     # Find the leaf buffer nearest the clock pin whose parent has room for one load
-    # The nets above a leaf buffer are ranked: its parent's input net first
-    # (the SRAM buffer then stands level with the leaf buffer's parent), then
-    # the leaf buffer's own input net (level with the leaf buffer), and last
-    # the leaf net itself (a level after the leaf registers). Going straight
-    # from the first rank to the last, as before, hung seven SRAMs of the
-    # second branch on leaf nets once the dummy loads no longer made sink
-    # buffers count as leaves (a clean build at commit 255728f: the latest
-    # sample-clock sink at the clock-tree stage was the RM macro u_rm_a_even).
-    set found [dict create]
+    set best ""
+    set best_distance 0
+    set fallback ""
+    set fallback_distance 0
     foreach net [clock_tree_nets [$block findNet $root]] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
@@ -379,36 +374,30 @@ foreach inst [$block getInsts] {
         if {!$flops} continue
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        # The leaf net, the leaf buffer's input net and its parent's input net
-        set chain [list $net]
-        set upper $leaf
-        while {[llength $chain] < 3} {
-            set input [[$upper findITerm A] getNet]
-            if {$input eq "NULL"} break
-            lappend chain $input
-            set source [$input getFirstOutput]
-            if {$source eq "NULL" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} break
-            set upper [$source getInst]
+        # Fallback: the leaf net itself, when no parent has room
+        if {[input_count $net] < $::env(CTS_CLUSTER_SIZE) && ($fallback eq "" || $distance < $fallback_distance)} {
+            set fallback $leaf
+            set fallback_net $net
+            set fallback_distance $distance
         }
-        foreach {rank index} {0 2 1 1 2 0} {
-            if {$index >= [llength $chain]} continue
-            set candidate [lindex $chain $index]
-            if {[input_count $candidate] >= $::env(CTS_CLUSTER_SIZE)} continue
-            if {![dict exists $found $rank] || $distance < [lindex [dict get $found $rank] 2]} {
-                dict set found $rank [list $leaf $candidate $distance]
-            }
+        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {[input_count $parent] >= $::env(CTS_CLUSTER_SIZE)} continue
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_parent $parent
+            set best_distance $distance
         }
     }
-    set best ""
-    foreach rank {0 1 2} {
-        if {[dict exists $found $rank]} {
-            lassign [dict get $found $rank] best best_parent best_distance
-            if {$rank > 0} {
-                set level [lindex {{} "level with a leaf buffer" "on a leaf net"} $rank]
-                puts "cts: [$inst getName] $level, since no parent of a leaf near it has room"
-            }
-            break
-        }
+    # Where every parent is full, as on the small write tree with more
+    # registers, the SRAM goes on a leaf net with room: its clock then
+    # arrives one buffer after the leaf registers instead of before them.
+    if {$best eq "" && $fallback ne ""} {
+        set best $fallback
+        set best_parent $fallback_net
+        set best_distance $fallback_distance
+        puts "cts: [$inst getName] on a leaf net, since no parent has room"
     }
     if {$best eq ""} {
         error "cts: no leaf buffer with room near [$inst getName]"
