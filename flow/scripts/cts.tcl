@@ -293,15 +293,8 @@ foreach root $clock_nets {
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set master [[$iterm getInst] getMaster]
-            # Dummy loads (the tree builder's clkload buffers, whose output
-            # drives nothing) count as neither; clock gates stay where they are.
-            # Counted as tree loads, the dummies put the registers of leaf nets
-            # behind a sink buffer, one level late (up to 2.62 ns against about
-            # 2.50 for the rest, run signoff-5): 66 of that run's 84 sink
-            # buffers, with 261 registers, stood on such nets.
+            # Dummy inverter loads count as neither; clock gates stay where they are
             if {[string match sg13g2_buf_* [$master getName]]} {
-                set output [[[$iterm getInst] findITerm X] getNet]
-                if {$output eq "NULL" || [input_count $output] == 0} continue
                 incr tree_loads
             } elseif {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
                 lappend sinks $iterm
