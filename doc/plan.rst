@@ -265,6 +265,13 @@ by 0.078 ns. The first mux level is the whole deficit: an ``a22oi_1`` still driv
 slot, and the repair buffer that global route put after it adds half a nanosecond. Sizing that level for
 the wire is the open step. The RM reads meet with 0.403 ns.
 
+In ``signoff-7`` the worst map read is an RM read (``u_rm_a_even`` to ``rm_read[25]``), -0.134 ns: the
+``a22oi_1`` drives 96 fF across the slot with a 1.26 ns slew, and the macro's clock buffer arrives 0.33 ns
+after the read register's clock. A ``buf_4`` after each first-level cell whose slew on the global routes
+exceeded 0.5 ns took that read from +0.039 to +0.676 ns on the placement estimate, but in a full build
+the ten buffers in the channel made the TM reads worse at global route (-1.00 ns at ``tm_read[8]``, run
+``grt-13``), and the step is not in the flow.
+
 Runout loop
 ~~~~~~~~~~~
 
@@ -466,7 +473,8 @@ grt-11). Only one miss bit a macro leaves the channel, and each moved register's
 
 The SRAM clock pins are taken off the clock nets while the trees are built and then each macro gets a
 buffer of its own, driven from the net one level above the nearest leaf buffer of the register tree, so
-that it arrives about a buffer ahead of the registers. The tree
+that it arrives about a buffer ahead of the registers. Where that net already drives eight loads, the
+buffer goes on the leaf net, a level after the registers. The tree
 builder otherwise gives macros a tree of their own, which clocked them 0.85 ns ahead of the registers in
 run cts-1.
 
@@ -582,6 +590,25 @@ is why six Metal2 pieces of 1.9 to 2.7 um at the trunk buffers' pins were at def
 The tapering is fixed when the router is compiled in this release. It can be turned off per net in later
 OpenROAD releases (``set_routing_disable_auto_taper``), and the trunk nets would then need nothing else.
 Those pieces carry at most 18% of their derated current limit at the default width.
+
+Routing
+~~~~~~~
+
+Signal nets route on Metal2 to Metal5. The router's default vias are the kit's ``_s`` vias, whose upper
+pad is 0.72 um long and meets the 0.144 um2 minimum area alone; with the plain vias, a Via2 stacked on a
+Via1 left Metal2, Metal3 and Metal4 pads under it (``signoff-3``). The router's pin access still places
+its own ``Via1_YY`` or ``Via1_XY`` under a stacked ``Via2``, and those two pads make a Metal2 island of
+0.21 x 0.29 um (0.061 um2). Pin access leaves minimum area out of its checks, and the router adds no
+patch there: 19,276 such islands in the routing check of ``signoff-5`` and 59,271 M2.d faults in its DRC.
+
+A patch stage after the detailed route (``make patch``, ``flow/scripts/patch.tcl`` with
+``min_area.py``) finds every island of routing under its layer's minimum area on the routed DEF and adds
+one rectangle to its net: the island's width along the layer's direction, long enough for the minimum
+area, at the first position that keeps 0.21 um to all other metal, or else a bridge to a neighbour of
+the same net. A patch changes no connection. On the routed block of ``signoff-5`` (run ``patch-1``) it
+found 59,396 Metal2 islands and none on Metal3 to Metal5, patched 59,384, and left 12 that other nets box
+in closer than the spacing allows; the routing check then counted 10 minimum-area faults and the DRC 10
+M2.d faults. Those islands need the router to move a wire, which no stage here does.
 
 Power grid
 ~~~~~~~~~~
@@ -734,7 +761,7 @@ sign-off command's IR analysis, scaled to 1.25 times peak power and fed at the f
      - 46.6% (Metal5 tie bars)
 
 In ``signoff-3`` every segment over the limit lay in the west band, beside the first tapped pair: the bars
-had taken the fill straps' current off the rails elsewhere. With the edge pair (``signoff-5``) the west band's rails fell from 187.9% to 170.3% (VSS) and the segments over the limit halved, but the grid still fails the check: the worst rails are still those beside the tapped straps, where a rail takes its stack's current of up to 0.29 mA, about twice the 0.148 mA that a 0.44 um rail may carry. The next step is a second stack a strap, or a rail stack on each fill and tie point, so that a rail is fed from more than one point near a tap; neither has been tried.
+had taken the fill straps' current off the rails elsewhere. With the edge pair (``signoff-5``) the west band's rails fell from 187.9% to 170.3% (VSS) and the segments over the limit halved, but the grid still fails the check: the worst rails are still those beside the tapped straps, where a rail takes its stack's current of up to 0.29 mA, about twice the 0.148 mA that a 0.44 um rail may carry. The next step is a second stack a strap, or a rail stack on each fill and tie point, so that a rail is fed from more than one point near a tap; neither has been tried. ``signoff-7``, on the grid and cells of ``signoff-5``, reads 152.7% / 170.1% with 101 segments over on each net.
 
 RTL freeze
 ----------

@@ -216,6 +216,60 @@ run that decided something follows the table.
      - 140 at the first route; 0 router violations
      - 59,271 minimum-area (Metal2), 3 spacing
      - 1.395 (sign-off)
+   * - ``patch-1``
+     - patch stage ``795a1b0`` on ``signoff-5``'s route
+     - Patch and final stages, ``signoff run --only routing`` and ``--only drc``
+     - not run
+     - not run
+     - not run
+     - 
+     - 10 M2.d, 1 M2.b, 1 M5.b
+     - 
+   * - ``grt-12``
+     - ``756e20c`` (clean)
+     - Detailed route (stopped there)
+     - -3.81 at global route, -4.31 extracted
+     - not recorded
+     - met (route stage)
+     - global routes of 1.7 mm for 84 um in the TM channel
+     - not run
+     - not recorded
+   * - ``grt-13``
+     - ``1ecff0f`` (clean)
+     - Global route (stopped there)
+     - -1.00 / not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - ``signoff-6``
+     - ``255728f`` (clean)
+     - Detailed route, GDS, full sign-off, views
+     - -0.365 / met (sign-off)
+     - not recorded
+     - met in both modes
+     - 0 router violations
+     - 9 M2.d, 1 M2.b, 1 M5.b; 1 antenna net
+     - 1.392 (sign-off)
+   * - ``grt-14``
+     - ``d68fb8e`` (clean)
+     - Global route: GRT-0232 in the first incremental route
+     - 
+     - 
+     - 
+     - congestion too high
+     - not run
+     - 
+   * - ``signoff-7``
+     - flow ``4990b58`` on ``signoff-5``'s route
+     - Patch, GDS, full sign-off, views
+     - -0.134 / met (sign-off)
+     - -0.147
+     - met in both modes
+     - 140 at the first route; 0 router violations
+     - 10 M2.d, 1 M2.b, 1 M5.b
+     - 1.395 (sign-off)
 
 Records
 -------
@@ -240,6 +294,9 @@ Records
 * ``signoff_3.rst``: narrow rail stacks and Metal5 tie bars, Kogge-Stone adders, leaf buffers for
   inner-net clock sinks, the router's minimum-area vias and the west edge pair (runs ``signoff-3`` to
   ``signoff-5``).
+* ``signoff_6.rst``: the minimum-area patch stage, buffers for the read paths at global route, the clock
+  tree's sink buffers and SRAM clock nets, and the run of record (runs ``patch-1``, ``grt-12`` to
+  ``grt-14``, ``signoff-6``, ``signoff-7``, ``record-5``, ``release-2``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of

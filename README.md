@@ -8,7 +8,7 @@ clock and the write gate so that the final wedges are written on true circles at
 flat block, `kamacite_ssw`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a write clock of up to
 125 MHz and twelve single-port SRAM macros.
 
-![Routed layout of run signoff-5](runs/routed.png)
+![Routed layout of run signoff-7](runs/routed.png)
 
 The specification is `doc/plan.rst` (units, pipeline, memories, floorplan and clocking) and
 `doc/interface.rst` (ports, packets, registers and result words). `doc/integration.rst` is what a chip
@@ -18,59 +18,62 @@ holds the record of every run that decided something.
 ## Targets and results
 
 Figures name the run in `runs/index.rst` that gave them. Timing is at the slow corner with 5% derates and
-the specification's uncertainties. `signoff-5` is `make signoff` with the flow of commit `2ab17fd`, in both
-modes at the slow, typical and fast corners, followed by every own check and the hand-off views. Its
-record is `runs/signoff_3.rst`, which also holds `signoff-3` and `signoff-4`.
+the specification's uncertainties. `signoff-7` is `make signoff` with the flow of commit `4990b58` (the flow
+of `2ab17fd` with the minimum-area patch stage), in both modes at the slow, typical and fast corners,
+followed by every own check and the hand-off views. Its build folder held the stages of `signoff-5` up to
+the detailed route, which make kept since none of their inputs had changed; it is not a build from an
+empty folder. Its record is `runs/signoff_6.rst`; `signoff-5` is in `runs/signoff_3.rst`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,254 at `LANES` = 2 (58,259 counted by sign-off) | `signoff-5` | met |
+| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,254 at `LANES` = 2 (58,259 counted by sign-off) | `signoff-7` | met |
 | Starting utilization | 53% | 53.1% | `signoff-5` | met |
 | Core outline | 1.4:1 wide; die at most 3,477,000 um2 | 2,177.76 x 1,557.36 um, 1.398:1; die 3,476,780 um2 | `signoff-5` | met |
-| Pin-to-result latency | at most 24 cycles | 23 cycles | `signoff-5` (bench) | met |
-| Wedge throughput, sustained write pass | 100% | 100% | `signoff-5` (bench) | met |
-| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `signoff-5` (bench) | met |
-| Line and branch coverage | 90% each | every item of `coverage` passed | `signoff-5` | met |
-| Mutants caught | 26 of 30 / 14 of 20 | every item of `mutants` passed | `signoff-5` | met |
-| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `signoff-5` | met |
-| Router violations | none | 0 | `signoff-5` | met |
-| Antenna ratio | 200 | none over, after three rounds | `signoff-5` | met |
-| LVS | clean | clean | `signoff-5` | met |
-| Setup and hold after routing, both modes, every corner | no violation | `func` setup -0.137 ns on 2 endpoints (RM read); every hold check met (+0.120 ns) | `signoff-5` | open |
-| Slew and capacitance | Liberty limits | 6 slew misses at `u_tm_a_even` data inputs (worst 0.703 ns against 0.595 ns); capacitance and port buffers met | `signoff-5` | open |
-| Sign-off routing check | clean | 19,276 Metal2 minimum-area, 4 Metal2 spacing | `signoff-5` | open |
-| DRC | clean | 59,271 M2.d, 2 M2.b, 1 M5.b; density not checked | `signoff-5` | open |
-| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.623 / 2.057 ns (extracted) | `signoff-5` | met |
-| Skew per domain, SRAM clock pins included | 0.6 ns | 0.687 / 0.355 ns (extracted) | `signoff-5` | open |
-| Clock slew | 150 ps | no pin over (`clocks` passes) | `signoff-5` | met |
-| Static IR drop at 1.25 times peak | 2% per rail | 0.724% VDD, 0.703% VSS | `signoff-5` | met |
-| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails beside the tapped straps at 152.7% / 170.3%; every other layer within 47% | `signoff-5` | open |
-| Clock-trunk current | same limit | at most 17.0% of it; seven short Metal2 pin-access pieces at default width | `signoff-5` | open |
+| Pin-to-result latency | at most 24 cycles | 23 cycles | `signoff-7` (bench) | met |
+| Wedge throughput, sustained write pass | 100% | 100% | `signoff-7` (bench) | met |
+| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `signoff-7` (bench) | met |
+| Line and branch coverage | 90% each | every item of `coverage` passed | `signoff-7` | met |
+| Mutants caught | 26 of 30 / 14 of 20 | every item of `mutants` passed | `signoff-7` | met |
+| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `signoff-7` | met |
+| Router violations | none | 0 | `signoff-5` (the route of `signoff-7`) | met |
+| Antenna ratio | 200 | none over (`antenna` passes) | `signoff-7` | met |
+| LVS | clean | clean | `signoff-7` | met |
+| Setup and hold after routing, both modes, every corner | no violation | `func` setup -0.134 ns on 2 endpoints (RM read); every hold check met (+0.120 ns) | `signoff-7` | open |
+| Slew and capacitance | Liberty limits | 6 slew misses at SRAM data inputs (worst `u_tm_a_even` 0.703 ns against 0.595 ns); capacitance and port buffers met | `signoff-7` | open |
+| Sign-off routing check | clean | 10 Metal2 minimum-area, 3 Metal2 spacing (19,276 and 4 in `signoff-5`) | `signoff-7` | open |
+| DRC | clean | 10 M2.d, 1 M2.b, 1 M5.b (59,271 M2.d in `signoff-5`); density not checked | `signoff-7` | open |
+| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.622 / 2.056 ns (extracted) | `signoff-7` | met |
+| Skew per domain, SRAM clock pins included | 0.6 ns | 0.687 / 0.355 ns (extracted) | `signoff-7` | open |
+| Clock slew | 150 ps | no pin over (`clocks` passes) | `signoff-7` | met |
+| Static IR drop at 1.25 times peak | 2% per rail | 0.723% VDD, 0.703% VSS | `signoff-7` | met |
+| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails beside the tapped straps at 152.7% / 170.1%; every other layer within 47% | `signoff-7` | open |
+| Clock-trunk current | same limit | at most 17.1% of it; seven short Metal2 pin-access pieces at default width | `signoff-7` | open |
 | CI time | 20 minutes | 6 min 14 s idle, 10 min 42 s beside a route and a sign-off run | `ci-5`, `ci-4` | met |
 
-The own checks of `make signoff` on `signoff-5`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
-memory BIST (both domains done, no fail flag), stuck-bit BIST (the fault is flagged) and reset X-state
-checks pass on the final netlist; the clock-tree, power-grid and clock-trunk checks fail with the figures
-above. Every hand-off view was built and read back.
+The own checks of `make signoff` on `signoff-7`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
+memory BIST (both domains done after 28,235 and 2,575 cycles, no fail flag), stuck-bit BIST (the fault is
+flagged after 23,517 cycles) and reset X-state checks pass on the final netlist; the clock-tree,
+power-grid and clock-trunk checks fail with the figures above. Every hand-off view was built and read back.
 
-The block is not signed off: `signoff-5` does not end in `SIGNOFF PASS`, and every miss stands in
-`signoff/pending` with its figure and cause.
+The block is not signed off: `signoff-7` ends in `SIGNOFF OPEN` (25 checks passed; open: routing, drc,
+slack, electrical), and every miss stands in `signoff/pending` with its figure and cause.
 
 ## Release 1.0
 
 Release 1.0 is not made. The release run (`signoff run signoff/kamacite_ssw.toml --release`) allows no open
-row, and the final run, `signoff-5` at commit `2ab17fd`, ends in `SIGNOFF OPEN` (26 checks passed; open: routing, drc, slack, electrical), and its release run (`release-1`) in `SIGNOFF FAIL` on the same four. These rows of
-`signoff/pending` stay open:
+row, and the run of record, `signoff-7` with the flow of commit `4990b58`, ends in `SIGNOFF OPEN` (25 checks
+passed; open: routing, drc, slack, electrical), and its release run (`release-2`) in RELEASE_VERDICT. These
+rows of `signoff/pending` stay open:
 
-- `kamacite_ssw:slack`: `func` setup -0.137 ns on 2 endpoints, RM reads whose macro clock arrives 0.33 ns
-  after the read register's and whose first mux level drives 96 fF across the slot;
-- `kamacite_ssw:electrical`: 6 SRAM data inputs of `u_tm_a_even` over the slew limit (worst 0.703 ns
-  against 0.595 ns); slew is repaired before detailed routing only, since `make eco` does not finish;
-- `kamacite_ssw:routing` and `kamacite_ssw:drc`: 19,276 (routing check) and 59,271 (DRC) Metal2
-  minimum-area faults, the pads between the router's pin-access Via1 and a Via2 stacked on it, which the
-  router's own checker does not count; 4 and 3 spacing faults;
+- `kamacite_ssw:slack`: `func` setup -0.134 ns on 2 endpoints, RM reads whose macro clock arrives 0.33 ns
+  after the read register's and whose first mux level (an `a22oi_1`) drives 96 fF across the slot;
+- `kamacite_ssw:electrical`: 6 SRAM data inputs over the slew limit (worst 0.703 ns against 0.595 ns);
+  slew is repaired before detailed routing only, since `make eco` does not finish;
+- `kamacite_ssw:routing` and `kamacite_ssw:drc`: 10 Metal2 minimum-area faults at the 12 islands that the
+  patch stage cannot patch within the spacing rule, one Metal2 notch drawn by the router (3 routing-check
+  spacing faults, 1 M2.b), and one Metal5 notch of VSS at the TPL macro's halo (M5.b);
 - `clock_tree_skew`: sample-clock skew 0.687 ns against 0.6 ns;
-- `power_grid_em`: Metal1 rails beside the tapped straps at up to 170.3% of the derated limit;
+- `power_grid_em`: Metal1 rails beside the tapped straps at up to 170.1% of the derated limit;
 - `clock_trunk_rule`: seven Metal2 pin-access pieces of the sample trunk at the default width, which this
   OpenROAD release's router narrows near pins.
 
@@ -124,6 +127,7 @@ The flow stages run from the repository root and write to `build/kamacite_ssw/`:
                         # then shift-mode hold repair, 5_shift.odb
     make global-route   # global route, repair with incremental routing, 6_grt.odb
     make route          # detailed route, antenna repair, extraction and reports in both modes, 7_route.odb
+    make patch          # a patch on each routed island under the minimum area, 7_patch.odb
     make final          # fill, overlapping TopVia1 arrays taken off, final.odb, the final netlist and final.gds
     make signoff        # everything above, then signoff run, every own check below and the views
     make views          # hand-off views of the final block in build/kamacite_ssw/views, each read back
@@ -177,6 +181,13 @@ scripts under keys without a colon, and the section "Release 1.0" above lists th
   587,446 violations (run `eco-1`), so the last slew and setup misses have no repair after detailed routing.
 - The first global route overflows at two places next to the macros' pins (140 in `signoff-5`), and the
   overflow after the incremental routes is not reported; the router clears it.
+- The patch stage does not check antennas after it adds metal. In `signoff-6` one net that had five
+  patches broke the antenna rule (ratio 257.89 against 200); whether the patches caused it was not traced.
+- The clock-tree step that gives registers on inner tree nets a sink buffer counts the tree builder's
+  dummy loads as tree loads, so that 261 registers of `signoff-7` sit a buffer late. The fix (commit
+  `6c1ca2b`, run `signoff-6`) lowered the skew to 0.655 ns but moved seven SRAM clocks onto leaf nets and
+  made the reads worse, and it is reverted; the SRAM clock choice that should go with it stopped global
+  route with congestion (run `grt-14`).
 
 Known weaknesses, not yet addressed:
 
