@@ -338,3 +338,6 @@ run --release`` on the same build: SIGNOFF FAIL, 26 passed, failed routing, drc,
 
 ``ci-5`` is ``.ci/run`` on a clean clone of ``77fdb8c`` with an empty home folder, on an otherwise idle
 machine: 7 passed, 0 failed, 6 min 14 s.
+
+``ci-6`` is ``.ci/run`` on a clean clone of ``4d19dbe`` with an empty home folder, beside a sign-off run
+and the own checks of another build: 7 passed, 0 failed, 11 min 56 s.

@@ -221,7 +221,7 @@ and the views. It is therefore not a build from an empty folder: the stages up t
 ``record-5`` is ``signoff run --record --only
 design,bench,size,placement,routing,power,slack,exceptions,constrained`` on the build of ``signoff-7``,
 which rewrote ``runs/signoff.csv`` (16 figures). ``release-2`` is ``signoff run --release`` on the same
-build: RELEASE_VERDICT.
+build: SIGNOFF FAIL, 26 passed, failed routing, drc, slack and electrical.
 
 What was not run: the repair stage on the routed block (``make eco``), a density check (the command does
 not check density), and an antenna check of the patch stage's own.

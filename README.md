@@ -48,7 +48,7 @@ empty folder. Its record is `runs/signoff_6.rst`; `signoff-5` is in `runs/signof
 | Static IR drop at 1.25 times peak | 2% per rail | 0.723% VDD, 0.703% VSS | `signoff-7` | met |
 | Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails beside the tapped straps at 152.7% / 170.1%; every other layer within 47% | `signoff-7` | open |
 | Clock-trunk current | same limit | at most 17.1% of it; seven short Metal2 pin-access pieces at default width | `signoff-7` | open |
-| CI time | 20 minutes | 6 min 14 s idle, 10 min 42 s beside a route and a sign-off run | `ci-5`, `ci-4` | met |
+| CI time | 20 minutes | 6 min 14 s idle, 10 min 42 s beside a route and a sign-off run, 11 min 56 s beside a sign-off run and own checks | `ci-5`, `ci-4`, `ci-6` | met |
 
 The own checks of `make signoff` on `signoff-7`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
 memory BIST (both domains done after 28,235 and 2,575 cycles, no fail flag), stuck-bit BIST (the fault is
@@ -62,7 +62,7 @@ slack, electrical), and every miss stands in `signoff/pending` with its figure a
 
 Release 1.0 is not made. The release run (`signoff run signoff/kamacite_ssw.toml --release`) allows no open
 row, and the run of record, `signoff-7` with the flow of commit `4990b58`, ends in `SIGNOFF OPEN` (25 checks
-passed; open: routing, drc, slack, electrical), and its release run (`release-2`) in RELEASE_VERDICT. These
+passed; open: routing, drc, slack, electrical), and its release run (`release-2`) in `SIGNOFF FAIL` on the same four (26 passed). These
 rows of `signoff/pending` stay open:
 
 - `kamacite_ssw:slack`: `func` setup -0.134 ns on 2 endpoints, RM reads whose macro clock arrives 0.33 ns
