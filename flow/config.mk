@@ -59,7 +59,8 @@ export RAIL_WIDTH       = 0.44
 export M5_STRAP_WIDTH   = 3.0
 export M5_STRAP_PITCH   = 20.0
 # Tapped TopMetal1 pairs, one a tap, and the narrower fill and channel pairs
-export TM1_STRAP_WIDTH  = 40.0
+# (the kit allows TopMetal1 30 um wide without a slit)
+export TM1_STRAP_WIDTH  = 29.0
 export TM1_FILL_WIDTH   = 8.0
 # Fill pairs between two tapped pairs
 export FILL_PAIRS       = 3
@@ -70,7 +71,8 @@ export RAIL_STACK_COLUMNS = 8
 # Metal5 tie bars between the straps: one of each net every TIE_BAR_ROWS rows
 export TIE_BAR_WIDTH    = 1.2
 export TIE_BAR_ROWS     = 2
-export TAP_LENGTH       = 20.0
+# Length of each supply pin along its tapped strap
+export TAP_LENGTH       = 150.0
 
 # Placement
 export ROUTING_LAYERS   = Metal2-Metal5

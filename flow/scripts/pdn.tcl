@@ -24,9 +24,17 @@ add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 # TopMetal1 and not sideways through the Metal1 rails beside the tap. The
 # strap's own drop along its length draws the sideways current to the rows
 # next to the tap: at 20 um the rails there carried up to 170% of their
-# limit (run signoff-7), and at 40 um the drop along the strap halves.
+# limit (run signoff-7). The 40 um straps of run signoff-8 halved that drop
+# but broke the kit's 30 um limit for TopMetal1 without a slit (Slt.c.TM1),
+# so the straps are TM1_STRAP_WIDTH (29 um) and the tap is longer instead
+# (see Supply taps). Two 18 um straps a net, 4 um apart and bridged under the
+# tap, read worse in a grid trial (run grid-13), since the solver feeds the
+# pin unevenly across the gap.
 set core_width [expr {[$core dx] / double($dbu)}]
 set tap_width $::env(TM1_STRAP_WIDTH)
+if {$tap_width >= 30.0} {
+    error "pdn: tapped straps of $tap_width um would need a slit (kit limit 30 um)"
+}
 set fill_width $::env(TM1_FILL_WIDTH)
 set spacing $::env(TM1_PAIR_SPACING)
 set pitch [expr {round($core_width / $::env(SUPPLY_TAPS) * 100) / 100.0}]
@@ -116,20 +124,43 @@ foreach macro $macros {
         }
     }
 }
-# Edge pairs: a fill pair halfway between a core edge and the nearest pair
-# The first tapped pair sits half a pitch from the west edge, so the rails of
-# the dense west band ran about 190 um to their only strap and carried up to
-# 184% of their electromigration limit beside it (run signoff-3). A pair is
-# added where the rails would run more than a quarter pitch to the nearest one.
+# Edge pairs: fill pairs between a core edge and the nearest pair
+# Beyond the outermost pair a rail is fed from one side only, so it carries
+# the current of its whole run to the edge. With the first tapped pair half a
+# pitch from the west edge, the rails of the dense west band ran about 190 um
+# to their only strap and carried up to 184% of their electromigration limit
+# beside it (run signoff-3); with one pair halfway, the one-sided run was
+# 89 um and the rails beside that pair carried 117.4% (run signoff-8). Here
+# the band gets the fewest pairs that bring the one-sided run at the edge,
+# and the half runs between the pairs, down to the half run between the fill
+# pairs inside a pitch.
+set pair_width [expr {2 * $fill_width + $spacing}]
+set half_run [expr {($gap - $fills * $pair_width) / ($fills + 1) / 2.0}]
 set edge_left [tcl::mathfunc::min {*}[lmap pair $pairs {lindex $pair 0}]]
 set edge_right [tcl::mathfunc::max {*}[lmap pair $pairs {lindex $pair 1}]]
-foreach {low high} [list 0.0 $edge_left $edge_right [expr {$x_max - $x_min}]] {
-    if {$high - $low <= $pitch / 4} continue
-    set x [expr {round((($low + $high) / 2 - $fill_width - $spacing / 2.0) * 100) / 100.0}]
-    add_pdn_stripe -grid core -layer TopMetal1 -width $fill_width -spacing $spacing \
-        -pitch $pitch -offset $x -number_of_straps 1
-    lappend pairs [list $x [expr {$x + 2 * $fill_width + $spacing}]]
-    puts [format "pdn: edge pair at x %.2f um, %.2f um from the core edge to the next pair" [expr {$x_min + $x}] [expr {$high - $low}]]
+foreach {low high side} [list 0.0 $edge_left west $edge_right [expr {$x_max - $x_min}] east] {
+    set band [expr {$high - $low}]
+    # k pairs leave a one-sided run s at the edge and runs of 2 s between them
+    set count 0
+    while {($band - $count * $pair_width) / (2 * $count + 1.0) > $half_run} {
+        incr count
+    }
+    if {$count == 0} continue
+    set run [expr {($band - $count * $pair_width) / (2 * $count + 1.0)}]
+    for {set k 0} {$k < $count} {incr k} {
+        # Distance of the pair's near side from the core edge
+        set from_edge [expr {$run + $k * (2 * $run + $pair_width)}]
+        if {$side eq "west"} {
+            set x [expr {round(($low + $from_edge) * 100) / 100.0}]
+        } else {
+            set x [expr {round(($high - $from_edge - $pair_width) * 100) / 100.0}]
+        }
+        add_pdn_stripe -grid core -layer TopMetal1 -width $fill_width -spacing $spacing \
+            -pitch $pitch -offset $x -number_of_straps 1
+        lappend pairs [list $x [expr {$x + $pair_width}]]
+        puts [format "pdn: %s edge pair at x %.2f um, one of %d in a band of %.2f um, runs of %.2f um" \
+            $side [expr {$x_min + $x}] $count $band $run]
+    }
 }
 
 # Rail stacks: narrow via stacks from the rails to the straps
@@ -168,7 +199,10 @@ pdngen -failed_via_report $out/reports/3_pdn_failed_vias.rpt
 
 # Supply taps
 # The chip grid feeds each rail at a few points only, so the block's supply
-# pins are short pieces of the wide TopMetal1 straps at mid-height.
+# pins are pieces of the tapped TopMetal1 straps at mid-height. The solver
+# and the chip feed a pin over its length, and the rows beside a short pin
+# took the tap current sideways: in a grid trial (run grid-13) a 150 um pin
+# on 29 um straps gave the rails 12% less current than a 20 um pin.
 set layer [[ord::get_db_tech] findLayer TopMetal1]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set half [expr {round($::env(TAP_LENGTH) * $dbu / 2)}]
@@ -178,14 +212,14 @@ foreach name {VDD VSS} {
     set straps {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box getTechLayer] eq $layer && [$box getDX] == $wide && [$box yMin] < $middle && [$box yMax] > $middle} {
+            if {[$box getTechLayer] eq $layer && [$box getDX] == $wide && [$box yMin] < $middle - $half && [$box yMax] > $middle + $half} {
                 lappend straps [list [$box xMin] [$box xMax]]
             }
         }
     }
     set straps [lsort -integer -index 0 -unique $straps]
     if {[llength $straps] != $::env(SUPPLY_TAPS)} {
-        error "pdn: [llength $straps] wide TopMetal1 straps on $name, not $::env(SUPPLY_TAPS)"
+        error "pdn: [llength $straps] tapped TopMetal1 straps on $name across the tap, not $::env(SUPPLY_TAPS)"
     }
     set bterm [odb::dbBTerm_create $net $name]
     $bterm setIoType INOUT
