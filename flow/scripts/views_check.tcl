@@ -195,10 +195,18 @@ if {$check eq "abstract"} {
                 }
             }
         }
+        # The pins themselves are open to the chip; only the rest counts as open
+        set pin_area 0.0
+        foreach shape [lsearch -all -inline -index 0 $pin_shapes $name] {
+            lassign $shape - px0 py0 px1 py1
+            set pin_area [expr {$pin_area + double($px1 - $px0) * ($py1 - $py0)}]
+        }
         set cover [expr {100.0 * $area / (double($width) * $height)}]
-        puts [format "views: %s obstruction covers %.2f%% of the outline in %d rectangles" $name $cover [llength $rects]]
-        if {$cover < 99.0} {
-            problem "$name obstruction leaves more than 1% of the outline open"
+        set closed [expr {100.0 * ($area + $pin_area) / (double($width) * $height)}]
+        puts [format "views: %s obstruction covers %.2f%% of the outline in %d rectangles, %.2f%% with the pins" \
+            $name $cover [llength $rects] $closed]
+        if {$closed < 99.0} {
+            problem "$name obstruction and pins leave more than 1% of the outline open"
         }
     }
 

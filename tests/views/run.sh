@@ -66,6 +66,9 @@ awk -v size="$(awk '/^  SIZE/ { print $2, $4 }' "$good_lef")" '
   cover && /RECT/ { next }
   /^  END$/ { cover = 0 }
   { print }' "$good_lef" > "$WORK/covered.lef"
+awk '/^  OBS$/ { obs = 1 } /^  END$/ { obs = 0 }
+  obs && /LAYER/ { skip = ($2 == "Metal4") }
+  !skip { print }' "$good_lef" > "$WORK/open_metal4.lef"
 
 # Make a constraint file that names a pin the netlist lacks
 cp "$VIEWS/${DESIGN}_func.sdc" "$WORK/stale.sdc"
@@ -83,6 +86,8 @@ expect fail abstract_four_taps "VDD has 4 taps on TopMetal1" \
   "$(views_folder abstract_four_taps "$WORK/four_taps.lef" "$DESIGN.lef")" "${abstract[@]}"
 expect fail abstract_covered "an obstruction on TopMetal1 covers a pin" \
   "$(views_folder abstract_covered "$WORK/covered.lef" "$DESIGN.lef")" "${abstract[@]}"
+expect fail abstract_open "Metal4 obstruction and pins leave more than 1% of the outline open" \
+  "$(views_folder abstract_open "$WORK/open_metal4.lef" "$DESIGN.lef")" "${abstract[@]}"
 
 # Timing models
 echo "views: checking the timing models"
