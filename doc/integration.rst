@@ -8,9 +8,10 @@ reaches it on the south edge and on the write domain's test pins at the east edg
 registers are specified in the interface specification, and this note gives what the chip must provide
 around the block and how you bring it up and test it.
 
-The figures of the routed block are those of run ``signoff-5``, the final full sign-off run (commit
-``2ab17fd``), unless another run is named. The block is not signed off: that run's misses are listed in
-the README's section "Release 1.0".
+The figures of the routed block are those of run ``signoff-5`` (commit ``2ab17fd``) unless another run is
+named; the clocks, the supply, scan and BIST give the figures of ``signoff-9`` (commit ``c4f187f``), the
+latest full sign-off run. The block is not signed off: the misses of ``signoff-9`` are listed in the
+README's section "Release 1.0".
 
 Outline and layers
 ------------------
@@ -258,17 +259,17 @@ them. Balance the chip's tree against these figures.
    * - ``clk_sample``
      - 7.518 ns (133 MHz)
      - 0.20 / 0.05 ns
-     - 1.935 to 2.623 ns
-     - 0.687 ns
+     - 1.956 to 2.635 ns
+     - 0.679 ns
      - 3.0 / 0.6 ns
-     - ``signoff-5``
+     - ``signoff-9``
    * - ``clk_write``
      - 8.0 ns (125 MHz)
      - 0.25 / 0.05 ns
-     - 1.702 to 2.057 ns
-     - 0.355 ns
+     - 1.705 to 2.058 ns
+     - 0.354 ns
      - 2.7 / 0.6 ns
-     - ``signoff-5``
+     - ``signoff-9``
    * - ``scan_clk``
      - 40 ns (25 MHz)
      - 0.25 / 0.05 ns
@@ -277,7 +278,7 @@ them. Balance the chip's tree against these figures.
      - none set
      - none
 
-Note that the sample clock misses its skew limit by 0.087 ns, while both clocks are within their insertion limits; the Liberty models carry these insertion delays. The write
+Note that the sample clock misses its skew limit by 0.079 ns, while both clocks are within their insertion limits; the Liberty models carry these insertion delays. The write
 tree is delayed behind its root mux toward the sample tree on purpose, because in shift mode both trees
 run on ``scan_clk`` and every port counts from their mean arrival.
 
@@ -286,10 +287,10 @@ Supply
 
 The block has one supply, VDD and VSS at 1.2 V nominal (1.08 V at the slow corner and 1.32 V at the
 fast one). The chip grid on TopMetal2 feeds each rail through five TopMetal1 taps, which are the block's
-only supply pins. Each tap is a 20 um piece of a 20 um wide TopMetal1 strap, at mid-height of the core
-(y 780 to 800 um). The VSS and VDD straps of a tapped pair are 4 um apart, and the five pairs stand
+only supply pins. Each tap is a 150 um piece of a 29 um wide TopMetal1 strap, at mid-height of the core
+(y 715.02 to 865.02 um). The VSS and VDD straps of a tapped pair are 4 um apart, and the five pairs stand
 435.46 um apart across the core, the first about half a pitch from the west edge; the tap centres are at
-x 207.25, 642.71, 1,078.17, 1,513.63 and 1,949.09 um (VSS) and 24 um east of each (VDD). Connect all ten
+x 198.25, 633.71, 1,069.17, 1,504.63 and 1,940.09 um (VSS) and 33 um east of each (VDD). Connect all ten
 taps, because the grid inside the block is sized for the current of five taps a rail. The grid is
 described in the implementation plan, section Power grid.
 
@@ -305,23 +306,23 @@ figures are measured from the taps, so the chip grid's own drop up to the taps c
      - Limit
      - Run
    * - Power at the workload, sign-off corner
-     - 121.28 mW, 101.1 mA a rail
+     - 121.48 mW, 101.2 mA a rail
      -
-     - ``signoff-5``
+     - ``signoff-9``
    * - Current of one tap, at the workload / at 1.25 times peak
      - 20.2 mA / 25.3 mA
      -
-     - ``signoff-5``
+     - ``signoff-9``
    * - Power of a memory BIST pass, worst slot, against the write pass
      - 120.47 mW against 130.31 mW
      -
      - ``bist-power-1``
    * - Static IR drop at 1.25 times peak, VDD / VSS, ``make check-power-grid``
-     - 0.724% / 0.703%
+     - 0.311% / 0.252%
      - 2%
-     - ``signoff-5``
+     - ``signoff-9``
 
-The grid does not meet its electromigration limit: Metal1 rails beside the tapped straps carry up to 152.7% (VDD) and 170.3% (VSS) of the derated limit at 1.25 times peak (run ``signoff-5``, see the README). This is inside the block and asks nothing of the chip, but the block is not signed off until it is closed.
+The grid meets its electromigration limit: the Metal1 rails carry at most 87.6% of the derated limit at 1.25 times peak, and no segment or via is over it (run ``signoff-9``, ``make check-power-grid``).
 
 Resets and bring-up
 -------------------
@@ -380,19 +381,19 @@ netlist.
      - ``scan_in_sample[0]`` to ``[6]``
      - ``scan_out_sample[0]`` to ``[6]``
      - 1,164 each
-     - ``signoff-5``
+     - ``signoff-9``
    * - Sample 7
      - ``scan_in_sample[7]``
      - ``scan_out_sample[7]``
      - 1,160
-     - ``signoff-5``
+     - ``signoff-9``
    * - Write
      - ``scan_in_write``
      - ``scan_out_write``
      - 276
-     - ``signoff-5``
+     - ``signoff-9``
 
-The scan check of ``signoff-5`` (``make check-scan`` on the final netlist) shifted every chain end to end
+The scan check of ``signoff-9`` (``make check-scan`` on the final netlist) shifted every chain end to end
 and read every bit back. It enters and runs shift mode as follows, and the tester should do the same:
 
 1. Hold both resets low with both functional clocks running and ``test_mode`` low, so that each root mux
@@ -448,16 +449,16 @@ flags in ``STATUS``.
      - 1 ``BIST_DONE``, 2 ``BIST_FAIL``
      - TM x 4, RM x 4, MEAS x 2, SINE
      - 28,235 ``clk_sample`` cycles
-     - ``signoff-5``
+     - ``signoff-9``
    * - Write domain done / fail
      - ``bist_done_write``, ``bist_fail_write``
      - 3 ``BIST_DONE_WRITE``, 4 ``BIST_FAIL_WRITE``
      - TPL
      - 2,575 ``clk_write`` cycles
-     - ``signoff-5``
+     - ``signoff-9``
 
-The cycle counts are those of the BIST check of ``signoff-5`` (``make check-bist`` on the final netlist),
-which found both domains done with no fail flag. 28,235TUCKNOTE The write flags in ``STATUS`` lag their pins by two to
+The cycle counts are those of the BIST check of ``signoff-9`` (``make check-bist`` on the final netlist),
+which found both domains done with no fail flag. The write flags in ``STATUS`` lag their pins by two to
 three sample cycles.
 
 Hand-off views

@@ -643,7 +643,7 @@ Horizontal Metal5 tie bars, 1.2 um wide in the middle of a row, one in every row
 (a bar of each net every two rows, 7.56 um), join every TopMetal1 strap of their net and touch no rail.
 Over the SRAMs, 3 um Metal5 straps at a 20 um pitch cross the macros' Metal4 supply pins and reach up to
 the TopMetal1 straps above them. TopMetal2 belongs to the chip, which feeds each rail at five taps. The
-taps are the block's supply pins, 20 um pieces of the tapped TopMetal1 straps at mid-height.
+taps are the block's supply pins, 150 um pieces of the tapped TopMetal1 straps at mid-height.
 
 The TopMetal1 straps are of four kinds.
 
@@ -655,7 +655,7 @@ The TopMetal1 straps are of four kinds.
      - Number
      - Place
    * - Tapped
-     - 40
+     - 29
      - 5, one a tap
      - Core width / 5 = 435.46 um apart, the first half a pitch from the west edge
    * - Fill
@@ -670,11 +670,13 @@ The TopMetal1 straps are of four kinds.
        reaches into the gap
    * - Edge
      - 8
-     - 1 in this floorplan
-     - Halfway between a core edge and the nearest pair, where that span is more than a quarter pitch
-       (the west band, 175.73 um, the pair at x 89.38 um)
+     - 2 in this floorplan
+     - The fewest pairs between a core edge and the nearest pair that bring the one-sided run at the edge,
+       and the half runs between them, down to the half run between two fill pairs (the west band,
+       186.73 um: pairs at x 40.87 and 119.56 um, runs of 29.35 um)
 
-The two straps of a pair are 4 um apart. Only the tapped straps carry a pin. The script finds the channels
+The two straps of a pair are 4 um apart. Only the tapped straps carry a pin. The kit allows TopMetal1
+30 um wide without a slit (Slt.c.TM1), and the script stops on a tapped strap of 30 um or more. The script finds the channels
 from the macros' places, so it follows a change of the floorplan, and it stops if the number of tapped straps
 of a net differs from ``SUPPLY_TAPS``. On the floorplan of this block ``pdngen`` leaves out 72 rail stacks of
 one VSS fill strap at x 780.6 um, where the strap overlaps the ends of the rails at a macro's halo by only
@@ -724,10 +726,12 @@ peak that is 126.3 mA, and each of the five taps delivers a fifth of it, 25.3 mA
 power).
 
 A tapped strap takes its tap's current straight down its length, 10.1 mA each way at the workload's power:
-0.25 mA/um on 40 um, 5% of the 5.04 mA/um that the target leaves TopMetal1. Its cells draw that current
+0.35 mA/um on 29 um, 7% of the 5.04 mA/um that the target leaves TopMetal1. Its cells draw that current
 evenly along the 790 um from the tap to the core edge, so the strap's drop from the tap to its end is half of
-10.1 mA x 0.021 / 40 ohm/um x 790 um, 2.1 mV. At 20 um that drop was 4.2 mV, and it is what sends current
-sideways near the tap: the other straps are fed sideways from the tapped straps, and the rows next to the
+10.1 mA x 0.021 / 29 ohm/um x 790 um, 2.9 mV (4.2 mV at 20 um, 2.1 mV at 40 um). That drop is what sends
+current sideways near the tap, and a longer pin spreads the feed over more rows: with 29 um straps, a
+150 um pin took the worst rail at placement from 0.164 to 0.144 mA against a 20 um pin (run ``grid-13``,
+record "Supply grid trials within the TopMetal1 slit limit"). The other straps are fed sideways from the tapped straps, and the rows next to the
 tap, where the tapped strap's voltage is lowest, carry most of it (in the IR solution of ``signoff-7``, along a vertical cut
 beside the first tapped pair of ``signoff-7`` the rail currents peak at the tap's height and halve within
 30 um of it).
@@ -748,8 +752,10 @@ the TM quad's slot, where the last incremental global route kept a few gcells of
 leaves them to the detailed router.
 
 A rail carries what its own cells draw to the nearest strap of its net. With three fill pairs between two
-tapped pairs, that is at most about 44 um of rail (110 um with one fill pair); west of the first tapped pair
-the edge pair halves the run of the west band.
+tapped pairs, that is at most about 44 um of rail (110 um with one fill pair). Beyond the outermost pair a
+rail is fed from one side only: with one edge pair halfway, the west band's rails ran 89 um to it and carried
+the worst VDD current of ``signoff-8``; the edge pairs are now placed so that the one-sided run is no longer
+than the half run between two fill pairs.
 
 Each grid was first compared at placement (``scripts/grid_trial.tcl``, runs ``grid-11`` and ``grid-12``, record
 "Supply grid trials on the placed block"): on the placed block of ``signoff-7``, at its sign-off instance powers, the worst rail
@@ -770,26 +776,32 @@ sign-off command's IR analysis, scaled to 1.25 times peak power and fed at the f
      - ``signoff-3``
      - ``signoff-7``
      - ``signoff-8``
+     - ``signoff-9``
    * - Grid
      - narrow rail stacks, Metal5 tie bars every 8 rows, 20 um tapped straps, one fill pair
      - as ``signoff-3``, with the west edge pair
      - 40 um tapped straps, three fill pairs, a tie bar in every row (commit ``68ed4b2``)
+     - 29 um tapped straps, 150 um pins, two balanced west edge pairs (commit ``c4f187f``)
    * - IR drop at 1.25 times peak, VDD / VSS
      - 0.910% / 1.059%
      - 0.723% / 0.703%
      - 0.384% / 0.456%
+     - 0.311% / 0.252%
    * - Worst Metal1 use at 1.25 times peak, VDD / VSS
      - 184.3% / 187.9%
      - 152.7% / 170.1%
      - 117.4% / 109.2%
+     - 78.5% / 87.6%
    * - Segments and vias over the limit, VDD / VSS
      - 223 / 119
      - 101 / 101
      - 6 / 1
+     - 0 / 0
    * - Worst use of any other layer or via
      - 35.5% (Metal5 tie bars)
      - 46.6% (Metal5 tie bars)
      - 17.9% (Metal5 tie bars)
+     - 15.8% (Metal5 tie bars)
 
 ``signoff-2`` (full-width rail stacks, no Metal5 over the rows) read 174.1% / 145.1%. In ``signoff-3``
 every segment over the limit lay in the west band beside the first tapped pair; the edge pair of
@@ -797,9 +809,11 @@ every segment over the limit lay in the west band beside the first tapped pair; 
 were still those of the tap's rows beside the tapped straps, which the grid of commit ``68ed4b2`` addresses.
 ``signoff-8`` leaves 7 segments over: the worst VDD rails now lie beside the west edge pair (96.4 um),
 the one VSS segment beside the first tapped pair (186.4 um). The 40 um tapped straps break the kit's
-TopMetal1 slit rule (30 um without a slit, Slt.c.TM1, ten faults), so this grid cannot stand as it is; the
-next one has to flatten the tapped straps within 30 um (two straps a tap, or a slit) and feed the west band
-better.
+TopMetal1 slit rule (30 um without a slit, Slt.c.TM1, ten faults), so that grid could not stand.
+``signoff-9`` has 29 um tapped straps, within the rule, with 150 um supply pins and edge pairs placed so that
+no rail's one-sided run at the west edge is longer than the half run between two fill pairs: no segment or
+via is over the limit, the worst rails (78.5% VDD at 231.0, 778.7 um and 87.6% VSS at 197.8, 835.4 um) lie
+at the tapped straps' rail stacks within the pins' height, and the DRC run finds no Slt.c.TM1 fault.
 
 RTL freeze
 ----------

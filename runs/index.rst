@@ -270,6 +270,24 @@ run that decided something follows the table.
      - 140 at the first route; 0 router violations
      - 10 M2.d, 1 M2.b, 1 M5.b
      - 1.395 (sign-off)
+   * - ``signoff-8``
+     - flow ``f499a76`` (clean, in three parts)
+     - Repair stage, patch, GDS, full sign-off, views
+     - -0.326 / met (sign-off)
+     - -3.768
+     - met in both modes
+     - 132 at the first route; 0 router violations
+     - 10 Slt.c.TM1, 2 M4.b, 1 M2.d
+     - 1.398 (sign-off)
+   * - ``signoff-9``
+     - ``c4f187f`` (clean)
+     - Repair stage, patch, GDS, full sign-off, views
+     - -0.155 / met (sign-off)
+     - -0.155
+     - met in both modes
+     - 141 at the first route; 0 router violations
+     - 1 M2.b
+     - 1.398 (sign-off)
 
 Records
 -------
@@ -297,6 +315,13 @@ Records
 * ``signoff_6.rst``: the minimum-area patch stage, buffers for the read paths at global route, the clock
   tree's sink buffers and SRAM clock nets, and the run of record (runs ``patch-1``, ``grt-12`` to
   ``grt-14``, ``signoff-6``, ``signoff-7``, ``record-5``, ``release-2``).
+* ``grid_11.rst``: supply grid trials on the placed block (runs ``grid-11``, ``grid-12``).
+* ``eco_2.rst``: the repair stage on the routed block, made to finish (runs ``eco-2``, ``eco-3``).
+* ``signoff_8.rst``: the clean build with the new grid and the repair stage (runs ``signoff-8``, ``eco-4``,
+  ``record-6``).
+* ``grid_13.rst``: supply grid trials within the TopMetal1 slit limit (run ``grid-13``).
+* ``signoff_9.rst``: the clean build with the grid inside the slit limit (runs ``signoff-9``, ``eco-6``,
+  ``record-7``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
@@ -352,3 +377,7 @@ rewrote ``runs/signoff.csv`` from the build of ``signoff-8``.
 
 ``ci-8`` is ``.ci/run`` on a clean clone of ``e957925`` with an empty home folder, on an otherwise idle
 machine: 8 passed, 0 failed, 6 min 45 s.
+
+Runs of this series: ``grid-13`` (record "Supply grid trials within the TopMetal1 slit limit"),
+``signoff-9`` with ``eco-6`` and ``record-7`` (record "Clean build with the grid inside the slit limit").
+``record-7`` rewrote ``runs/signoff.csv`` from the build of ``signoff-9``.

@@ -8,7 +8,7 @@ clock and the write gate so that the final wedges are written on true circles at
 flat block, `kamacite_ssw`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a write clock of up to
 125 MHz and twelve single-port SRAM macros.
 
-![Routed layout of run signoff-8](runs/routed.png)
+![Routed layout of run signoff-9](runs/routed.png)
 
 The specification is `doc/plan.rst` (units, pipeline, memories, floorplan and clocking) and
 `doc/interface.rst` (ports, packets, registers and result words). `doc/integration.rst` is what a chip
@@ -18,65 +18,64 @@ holds the record of every run that decided something.
 ## Targets and results
 
 Figures name the run in `runs/index.rst` that gave them. Timing is at the slow corner with 5% derates and
-the specification's uncertainties. `signoff-8` is a clean clone and an empty build folder taken through
-`make signoff` with the flow of commit `f499a76`, in both modes at the slow, typical and fast corners,
-followed by every own check and the hand-off views. It ran in three parts on that folder while the flow
-changed, make rerunning only the stages whose inputs had changed, so every stage ran with the inputs of
-`f499a76` (record "Clean build with the new supply grid and the repair stage", `runs/signoff_8.rst`).
-HEAD differs from that flow in one setting of the repair stage (commit `347bc49`, run `eco-4`).
+the specification's uncertainties. `signoff-9` is a clean clone of commit `c4f187f` and an empty build
+folder taken through one `make signoff`, in both modes at the slow, typical and fast corners, followed by
+every own check and the hand-off views (record "Clean build with the grid inside the slit limit",
+`runs/signoff_9.rst`). The views' read-back stopped at that commit on a check that counted the 150 um
+supply pins as open; `make views` and `make test-views` passed on the same build with the check of
+commit `5221b0f`, which changes nothing else.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,254 at `LANES` = 2 (58,259 counted by sign-off) | `signoff-8` | met |
+| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,254 at `LANES` = 2 (58,259 counted by sign-off) | `signoff-9` | met |
 | Starting utilization | 53% | 53.1% | `signoff-5` | met |
 | Core outline | 1.4:1 wide; die at most 3,477,000 um2 | 2,177.76 x 1,557.36 um, 1.398:1; die 3,476,780 um2 | `signoff-5` | met |
-| Pin-to-result latency | at most 24 cycles | 23 cycles | `signoff-8` (bench) | met |
-| Wedge throughput, sustained write pass | 100% | 100% | `signoff-8` (bench) | met |
-| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `signoff-8` (bench) | met |
-| Line and branch coverage | 90% each | every item of `coverage` passed | `signoff-8` | met |
-| Mutants caught | 26 of 30 / 14 of 20 | every item of `mutants` passed | `signoff-8` | met |
-| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `signoff-8` | met |
-| Router violations | none | 0 after the route and after each repair round | `signoff-8` | met |
-| Antenna ratio | 200 | none over (`antenna` passes) | `signoff-8` | met |
-| LVS | clean | clean | `signoff-8` | met |
-| Setup and hold after routing, both modes, every corner | no violation | `func` setup -0.326 ns on 25 endpoints, through two delay cells that the repair used as buffers (`signoff-7`: -0.134 ns on 2; `eco-4` with the fix: -0.173 ns on 3); every hold check met (+0.126 ns) | `signoff-8` | open |
-| Slew and capacitance | Liberty limits | every slew met (6 SRAM inputs in `signoff-7`); one capacitance miss, `place31870` 357.6 fF against 300 fF | `signoff-8` | open |
-| Sign-off routing check | clean | 2 Metal4 spacing beside the MEAS macro's VDD pin, 1 Metal2 minimum area (13 in `signoff-7`) | `signoff-8` | open |
-| DRC | clean | 10 Slt.c.TM1 (the 40 um tapped straps), 2 M4.b, 1 M2.d (12 in `signoff-7`); density not checked | `signoff-8` | open |
-| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.624 / 2.043 ns (extracted) | `signoff-8` | met |
-| Skew per domain, SRAM clock pins included | 0.6 ns | 0.678 / 0.351 ns (extracted) | `signoff-8` | open |
-| Clock slew | 150 ps | no pin over (`clocks` passes) | `signoff-8` | met |
-| Static IR drop at 1.25 times peak | 2% per rail | 0.384% VDD, 0.456% VSS | `signoff-8` | met |
-| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 117.4% / 109.2%, 6 and 1 segments over (101 and 101 in `signoff-7`); every other layer within 18% | `signoff-8` | open |
-| Clock-trunk current | same limit | at most 17.5% of it; seven short Metal2 pin-access pieces at default width | `signoff-8` | open |
+| Pin-to-result latency | at most 24 cycles | 23 cycles | `signoff-9` (bench) | met |
+| Wedge throughput, sustained write pass | 100% | 100% | `signoff-9` (bench) | met |
+| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `signoff-9` (bench) | met |
+| Line and branch coverage | 90% each | every item of `coverage` passed | `signoff-9` | met |
+| Mutants caught | 26 of 30 / 14 of 20 | every item of `mutants` passed | `signoff-9` | met |
+| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `signoff-9` | met |
+| Router violations | none | 0 after the route and after each repair round | `signoff-9` | met |
+| Antenna ratio | 200 | none over (`antenna` passes) | `signoff-9` | met |
+| LVS | clean | clean | `signoff-9` | met |
+| Setup and hold after routing, both modes, every corner | no violation | `func` setup -0.155 ns on 1 endpoint, a TM read whose bank-mux gate drives its wire at a 0.63 ns slew (`signoff-8`: -0.326 ns on 25); every hold check met (+0.111 ns) | `signoff-9` | open |
+| Slew and capacitance | Liberty limits | every slew met; two capacitance misses, 318.2 and 309.5 fF against 300 fF (`signoff-8`: one, 357.6 fF) | `signoff-9` | open |
+| Sign-off routing check | clean | clean (3 faults in `signoff-8`) | `signoff-9` | met |
+| DRC | clean | 1 M2.b (13 in `signoff-8`, 10 of them Slt.c.TM1); density not checked | `signoff-9` | open |
+| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.635 / 2.058 ns (extracted) | `signoff-9` | met |
+| Skew per domain, SRAM clock pins included | 0.6 ns | 0.679 / 0.354 ns (extracted) | `signoff-9` | open |
+| Clock slew | 150 ps | no pin over (`clocks` passes) | `signoff-9` | met |
+| Static IR drop at 1.25 times peak | 2% per rail | 0.311% VDD, 0.252% VSS | `signoff-9` | met |
+| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 78.5% / 87.6% of it, no segment or via over (`signoff-8`: 117.4%, 7 over); every other layer within 16% | `signoff-9` | met |
+| Clock-trunk current | same limit | at most 17.5% of it; three short Metal2 pin-access pieces at default width (seven in `signoff-8`) | `signoff-9` | open |
 | CI time | 20 minutes | 6 min 45 s idle, 9 min 38 s beside a repair stage and a sign-off run | `ci-8`, `ci-7` | met |
 
-The own checks of `make signoff` on `signoff-8`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
+The own checks of `make signoff` on `signoff-9`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
 memory BIST (both domains done after 28,235 and 2,575 cycles, no fail flag), stuck-bit BIST (the fault is
-flagged after 23,517 cycles) and reset X-state checks pass on the final netlist; the clock-tree,
-power-grid and clock-trunk checks fail with the figures above. Every hand-off view was built and read back.
+flagged after 23,517 cycles), reset X-state and power-grid checks pass on the final netlist and database;
+the clock-tree and clock-trunk checks fail with the figures above. Every hand-off view was built and read
+back (with the read-back check of commit `5221b0f`).
 
-The block is not signed off: `signoff-8` ends in `SIGNOFF FAIL` (24 checks passed; failed: record, whose
-figures file then was rewritten from this run by `record-6`; open: routing, drc, slack, electrical), and
-every miss stands in `signoff/pending` with its figure and cause.
+The block is not signed off: `signoff-9` ends in `SIGNOFF FAIL` (24 checks passed; failed: routing, which
+found nothing but still had a pending row, since removed, and record, whose figures file then was
+rewritten from this run by `record-7`; open: drc, slack, electrical), and every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Release 1.0
 
 Release 1.0 is not made. The release run (`signoff run signoff/kamacite_ssw.toml --release`) allows no open
-row, and the run of record, `signoff-8` with the flow of commit `f499a76`, ends with routing, drc, slack and
-electrical open (`release-2` on `signoff-7` ended in `SIGNOFF FAIL` on the same four). These rows of
-`signoff/pending` stay open:
+row, and the run of record, `signoff-9` at commit `c4f187f`, ends with drc, slack and electrical open
+(`release-2` on `signoff-7` ended in `SIGNOFF FAIL`). These rows of `signoff/pending` stay open:
 
-- `kamacite_ssw:slack`: `func` setup -0.326 ns on 25 endpoints; the worst paths run through two delay
-  cells that the repair stage took as buffers, which commit `347bc49` keeps out (-0.173 ns on 3 endpoints
-  in run `eco-4`, not a full build);
-- `kamacite_ssw:electrical`: one capacitance miss, `place31870` at 357.6 fF against 300 fF;
-- `kamacite_ssw:routing` and `kamacite_ssw:drc`: the 40 um tapped straps break the TopMetal1 slit rule
-  (10 Slt.c.TM1), one Metal4 spacing fault beside the MEAS macro's VDD pin (2 routing-check faults,
-  2 M4.b), and one boxed-in Metal2 island (1 minimum-area fault, 1 M2.d);
-- `clock_tree_skew`: sample-clock skew 0.678 ns against 0.6 ns;
-- `power_grid_em`: Metal1 rails at up to 117.4% of the derated limit, 7 segments over;
-- `clock_trunk_rule`: seven Metal2 pin-access pieces of the sample trunk at the default width, which this
+- `kamacite_ssw:slack`: `func` setup -0.155 ns on one endpoint, the TM read into `tm_read[39]`, whose
+  bank-mux gate (`sg13g2_a22oi_1`) drives 45.9 fF of wire at a 0.63 ns slew; a third repair round (run
+  `eco-6`) changed nothing;
+- `kamacite_ssw:electrical`: two capacitance misses, 318.2 and 309.5 fF against 300 fF, which the repair
+  stage sees and does not take off;
+- `kamacite_ssw:drc`: one Metal2 notch (M2.b), cause not traced;
+- `clock_tree_skew`: sample-clock skew 0.679 ns against 0.6 ns;
+- `clock_trunk_rule`: three Metal2 pin-access pieces of the sample trunk at the default width, which this
   OpenROAD release's router narrows near pins.
 
 The hand-off views build from the final database with `make views` (and at the end of `make signoff`) into
@@ -181,14 +180,14 @@ Every miss stands in `signoff/pending`, one row each with its figure and cause, 
 scripts under keys without a colon, and the section "Release 1.0" above lists them. Beyond them:
 
 - The repair stage's incremental global route writes its congestion report under a garbled file name in
-  the working folder (an OpenROAD fault; record of `signoff-8`). The files are not committed.
+  the working folder (an OpenROAD fault, seen in `signoff-8`; `signoff-9` left no such file). The files are not committed.
 - The repair stage on the routed block (`make eco`) works around two misreadings of the router's own
   wires by writing every wire again before it routes (record "Repair on the routed block, made to
   finish"). A net that a round changes is timed without wires until that round is routed and extracted,
   so a round can leave new slew misses that only the next round sees; the last round's are left to the
   sign-off run.
 - The first global route overflows at two places next to the macros' pins (140 in `signoff-5`, 132 in
-  the clean build of the run of record), and with a Metal5 tie bar in every row the last incremental
+  `signoff-8`, 141 in `signoff-9`), and with a Metal5 tie bar in every row the last incremental
   global route keeps a few gcells of overflow in the TM quad's slot; the detailed router clears it.
 - The patch stage does not check antennas after it adds metal. In `signoff-6` one net that had five
   patches broke the antenna rule (ratio 257.89 against 200); whether the patches caused it was not traced.
