@@ -64,7 +64,9 @@ end and did not upsize that gate.
 
 Run ``eco-6`` repeated the repair stage on a copy of this build with ``ECO_ROUNDS`` = 3: its third round
 added and resized nothing (``round 3, 0 cells added, 0 resized``) and saw the same two capacitance
-misses, so the run was stopped before its route. More rounds of the same repair do not close the two
+misses: its ``repair_design`` reported 4 slew and 2 capacitance violations (RSZ-0034, RSZ-0036, on its own
+margin of 10%) and inserted no buffer, while ``makeBufferedNet`` failed on several drivers (RSZ-0075) in
+its setup repair. The run was stopped before its route. More rounds of the same repair do not close the two
 misses or the read.
 
 Own checks
