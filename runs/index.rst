@@ -381,3 +381,6 @@ machine: 8 passed, 0 failed, 6 min 45 s.
 Runs of this series: ``grid-13`` (record "Supply grid trials within the TopMetal1 slit limit"),
 ``signoff-9`` with ``eco-6`` and ``record-7`` (record "Clean build with the grid inside the slit limit").
 ``record-7`` rewrote ``runs/signoff.csv`` from the build of ``signoff-9``.
+
+``ci-9`` is ``.ci/run`` on a clean clone of ``a0a463c`` with an empty home folder, beside a repair stage
+of another build (run ``eco-7``): 8 passed, 0 failed, 8 min 9 s.

@@ -49,7 +49,7 @@ commit `5221b0f`, which changes nothing else.
 | Static IR drop at 1.25 times peak | 2% per rail | 0.311% VDD, 0.252% VSS | `signoff-9` | met |
 | Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 78.5% / 87.6% of it, no segment or via over (`signoff-8`: 117.4%, 7 over); every other layer within 16% | `signoff-9` | met |
 | Clock-trunk current | same limit | at most 17.5% of it; three short Metal2 pin-access pieces at default width (seven in `signoff-8`) | `signoff-9` | open |
-| CI time | 20 minutes | 6 min 45 s idle, 9 min 38 s beside a repair stage and a sign-off run | `ci-8`, `ci-7` | met |
+| CI time | 20 minutes | 6 min 45 s idle, 8 min 9 s beside a repair stage | `ci-8`, `ci-9` | met |
 
 The own checks of `make signoff` on `signoff-9`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
 memory BIST (both domains done after 28,235 and 2,575 cycles, no fail flag), stuck-bit BIST (the fault is
