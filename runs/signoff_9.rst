@@ -57,8 +57,9 @@ constrained`` on this build) rewrote it (16 figures). The ten Slt.c.TM1 faults, 
 beside the MEAS macro and the Metal2 island of ``signoff-8`` are gone; one Metal2 notch is new. In the
 final DEF, net ``_43016_`` ends its Metal1 path with a 5 nm jog and a ``Via1_YY`` at (1,124.640,
 488.440 um), 20 nm below the start of its Metal2 path, whose ``Via2_YX_s`` sits at 488.460 um; the two
-offset Metal2 pads leave the 0.205 um notch that the deck reports. Whether the router or the repair
-stage's wire rewrite made the offset was not traced.
+offset Metal2 pads leave the 0.205 um notch that the deck reports. The wire is the detailed router's: it
+is the same in ``7_route.odb`` and ``8_eco.odb`` (decoded with the repair stage's wire reader), and the
+router's own check counts no violation there.
 
 The worst path is a TM read: 5.445 ns from the macro's clock to ``A_DOUT[39]``, the pin buffer, then the
 bank-mux gate ``_60534_`` (``sg13g2_a22oi_1``) that drives 45.9 fF of wire at a 0.63 ns slew, and a
