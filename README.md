@@ -150,7 +150,9 @@ The project's own checks cover what `signoff` does not:
     make check-clock-trunk-current  # each piece of the sample-clock trunk, its rule, width and current
     make test-power-grid    # the two grid scripts on small good and bad cases in tests/cases
     make test-wire-turns    # the repair stage's wire rewrite on a good case and on a broken encoder, which must stop
-    make test-views         # the view read-back on truncated views in tests/cases, each must fail
+    make test-views         # the view read-back on the good views, which must pass, and on broken ones (truncated
+                            # files in tests/cases; abstracts with a TopMetal2 shape, a missing tap, a covered pin
+                            # or an open layer; a stale SDC), each of which must fail
     make unit-count         # cells by unit, with the hierarchy kept
 
 `make signoff` writes signoff's folder to `build/kamacite_ssw/signoff` (`SIGNOFF_OUT`), passes it and its
