@@ -321,7 +321,7 @@ Records
   ``record-6``).
 * ``grid_13.rst``: supply grid trials within the TopMetal1 slit limit (run ``grid-13``).
 * ``signoff_9.rst``: the clean build with the grid inside the slit limit (runs ``signoff-9``, ``eco-6``,
-  ``record-7``).
+  ``eco-7``, ``record-7``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
@@ -379,7 +379,7 @@ rewrote ``runs/signoff.csv`` from the build of ``signoff-8``.
 machine: 8 passed, 0 failed, 6 min 45 s.
 
 Runs of this series: ``grid-13`` (record "Supply grid trials within the TopMetal1 slit limit"),
-``signoff-9`` with ``eco-6`` and ``record-7`` (record "Clean build with the grid inside the slit limit").
+``signoff-9`` with ``eco-6``, ``eco-7`` and ``record-7`` (record "Clean build with the grid inside the slit limit").
 ``record-7`` rewrote ``runs/signoff.csv`` from the build of ``signoff-9``.
 
 ``ci-9`` is ``.ci/run`` on a clean clone of ``a0a463c`` with an empty home folder, beside a repair stage

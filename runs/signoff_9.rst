@@ -73,6 +73,13 @@ margin of 10%) and inserted no buffer, while ``makeBufferedNet`` failed on sever
 its setup repair. The run was stopped before its route. More rounds of the same repair do not close the two
 misses or the read.
 
+Run ``eco-7`` repeated the repair stage on the same copy with ``ECO_PATH_SLEW`` = 0.5 ns (two rounds),
+so that the slow output of the failing read's mux gate gets a buffer: round 2 buffered ``_60534_/Y``
+(0.560 ns on the stage's extraction), and after the patch and final stages ``signoff run --only
+slack,electrical,routing`` read setup -0.217 ns on the same endpoint (``tm_read[39]``), worse than
+-0.155 ns, the same two capacitance misses and a clean routing check (its clone still had the routing
+row). The buffer's own delay outweighs the faster edge, so the setting stays at 0.6 ns.
+
 Own checks
 ----------
 

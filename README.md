@@ -70,7 +70,7 @@ row, and the run of record, `signoff-9` at commit `c4f187f`, ends with drc, slac
 
 - `kamacite_ssw:slack`: `func` setup -0.155 ns on one endpoint, the TM read into `tm_read[39]`, whose
   bank-mux gate (`sg13g2_a22oi_1`) drives 45.9 fF of wire at a 0.63 ns slew; a third repair round (run
-  `eco-6`) changed nothing;
+  `eco-6`) changed nothing, and a buffer on that gate (run `eco-7`) made it -0.217 ns;
 - `kamacite_ssw:electrical`: two capacitance misses, 318.2 and 309.5 fF against 300 fF, which the repair
   stage sees and does not take off;
 - `kamacite_ssw:drc`: one Metal2 notch (M2.b), cause not traced;
