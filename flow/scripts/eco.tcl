@@ -85,21 +85,11 @@ proc split_net {net driver master_name name} {
 proc buffer_slow_outputs {margin slew master} {
     set block [ord::get_db_block]
     set done [dict create]
-    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $margin]
-    foreach path $paths {
+    foreach path [failing_paths $margin] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $slew} {
-                continue
-            }
-            set cell [get_cells -of_objects $pin]
-            set lib_cell [get_lib_cells -of_objects $cell]
-            if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
-                continue
-            }
-            set inst [$block findInst [get_full_name $cell]]
-            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+            set inst [slow_logic_output $pin $slew]
+            if {$inst eq "NULL"} {
                 continue
             }
             set iterm [$inst findITerm [get_property $pin lib_pin_name]]
@@ -117,6 +107,188 @@ proc buffer_slow_outputs {margin slew master} {
     puts "eco: [dict size $done] slow outputs buffered"
 }
 
+# The violators of one electrical check, each as {instance pin limit value}
+proc check_violators {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set report [sta::redirect_string_end]
+    set violators {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)/(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name limit value]} {
+            lappend violators [list $inst_name $pin_name $limit $value]
+        }
+    }
+    return $violators
+}
+
+# The database instance of a timing name
+# The database keeps the netlist's escaped brackets (a\[3\]) that STA names
+# print without.
+proc db_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+# The worst setup path to each endpoint under the margin (ns), slow corner
+proc failing_paths {margin} {
+    return [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $margin]
+}
+
+# The database instance whose output pin is a slow logic output
+# Returns NULL unless the pin is an output slower than the given figure (ns)
+# of a standard cell that is neither a buffer, an inverter nor a register,
+# and that no earlier step of the stage has moved.
+proc slow_logic_output {pin slew} {
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $slew} {
+        return NULL
+    }
+    set cell [get_cells -of_objects $pin]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        return NULL
+    }
+    set inst [db_inst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
+        [dict exists $::eco_moved [$inst getName]]} {
+        return NULL
+    }
+    return $inst
+}
+
+# Move slow single-load drivers on the failing setup paths to their load
+# In the clean build of commit c4f187f the read that failed sign-off by
+# 0.155 ns ran from an SRAM output's pin buffer (a sg13g2_buf_4) 365 um to
+# the bank mux's first level, a sg13g2_a22oi_1 (the kit's only size), which
+# then drove 140 um on to the second level: 45.9 fF and a 0.63 ns slew,
+# 0.628 ns of the path. A buffer at its output (run eco-7) came out worse,
+# -0.217 ns, since legalization left the new buffer at the far end with the
+# gate still driving the wire. Here each combinational cell on a path under
+# the setup margin whose output slew is over the given figure and whose net
+# has one load in a standard cell is set down at that load, so that the
+# long wire moves to its inputs, whose drivers are stronger. The detailed
+# placement below legalizes it; the round then routes its nets again.
+proc place_weak_drivers {margin slew} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach path [failing_paths $margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set inst [slow_logic_output $pin $slew]
+            if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} {
+                continue
+            }
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    lappend loads [$iterm getInst]
+                }
+            }
+            if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] isBlock]} {
+                continue
+            }
+            set load [lindex $loads 0]
+            lassign [$inst getLocation] x y
+            lassign [$load getLocation] load_x load_y
+            set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
+            $inst setLocation $load_x $load_y
+            dict set ::eco_moved [$inst getName] 1
+            puts [format "eco: moved %s (slew %.3f ns) %.1f um to its load %s on the path to %s" \
+                [$inst getName] [get_property $pin slew_max] $distance [$load getName] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+
+# An output pin's max_capacitance in the slow library, in pF
+# OpenSTA has no Tcl query for a library pin's limit, so the file is read
+# once. A pin with no limit of its own takes the library's default.
+proc lib_max_capacitance {cell_name pin_name} {
+    if {![info exists ::lib_caps]} {
+        set ::lib_caps [dict create]
+        set file [open $::env(SLOW_LIB)]
+        set cell {}
+        set pin {}
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*default_max_capacitance\s*:\s*([\d.]+)} $line -> value]} {
+                dict set ::lib_caps default $value
+            } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+                set pin {}
+            } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+            } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([\d.]+)} $line -> value]} {
+                dict set ::lib_caps $cell/$pin $value
+            }
+        }
+        close $file
+        if {![dict exists $::lib_caps default] || [dict size $::lib_caps] < 50} {
+            error "eco: no capacitance limits read from $::env(SLOW_LIB)"
+        }
+    }
+    if {[dict exists $::lib_caps $cell_name/$pin_name]} {
+        return [dict get $::lib_caps $cell_name/$pin_name]
+    }
+    return [dict get $::lib_caps default]
+}
+
+# Resize drivers over their capacitance limit
+# In the clean build of commit c4f187f two outputs stayed over the limit
+# through every round: a sg13g2_sdfrbpq_1 at 318 fF and a sg13g2_buf_1 at
+# 309 fF, both against 300 fF. repair_design reported them (RSZ-0036) and
+# left them, its rebuffering failing on them (RSZ-0075). Each driver over
+# its limit after repair_design takes the smallest size of its family (the
+# same name with another drive suffix, the same pins) whose limit covers
+# the load with the slew margin, among the cells not kept out.
+proc resize_cap_violators {margin} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach violator [check_violators -max_capacitance] {
+        lassign $violator inst_name pin_name limit load
+        set inst [db_inst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name in the database"
+        }
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+            puts "eco: $inst_name ($master) over its capacitance limit, no family to resize in"
+            continue
+        }
+        set needed [expr {$load * (1.0 + $margin / 100.0)}]
+        set best {}
+        foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+            set name [get_name $lib_cell]
+            if {![regexp "^${family}_(\\d+)\$" $name -> size] || $size <= $drive || $name in $::eco_dont_use} {
+                continue
+            }
+            set pin_limit [lib_max_capacitance $name $pin_name]
+            if {$pin_limit >= $needed && ($best eq "" || $size < [lindex $best 0])} {
+                set best [list $size $name]
+            }
+        }
+        if {$best eq ""} {
+            puts "eco: $inst_name ($master) over its capacitance limit, no larger size holds [format %.3f $load]"
+            continue
+        }
+        set new_master [[ord::get_db] findMaster [lindex $best 1]]
+        if {![$inst swapMaster $new_master]} {
+            error "eco: $inst_name could not take [lindex $best 1]"
+        }
+        puts [format "eco: resized %s from %s to %s (load %.3f, limit %.3f)" $inst_name $master [lindex $best 1] $load $limit]
+        incr count
+    }
+    puts "eco: $count drivers resized for capacitance"
+}
+
 # Buffer SRAM inputs with slow edges at their pins
 # An SRAM input allows 0.595 ns of slew. Data inputs shared by the even and
 # odd macros of a bank span up to 650 um, and the resizer's buffers on such a
@@ -131,14 +303,9 @@ proc buffer_sram_inputs {master} {
     set dbu [$block getDbUnitsPerMicron]
     set halo [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
     set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set report [sta::redirect_string_end]
     set count 0
-    foreach line [split $report \n] {
-        if {![regexp {^(\S+)/(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name limit slew]} {
-            continue
-        }
+    foreach violator [check_violators -max_slew] {
+        lassign $violator inst_name pin_name limit slew
         set macro [$block findInst $inst_name]
         if {$macro eq "NULL" || ![[$macro getMaster] isBlock]} {
             continue
@@ -247,10 +414,12 @@ proc eco_round {round} {
     # sg13g2_buf_1 that split a fanout of its second round drove a 1.39 ns
     # slew once routed and left -1.02 ns. The small buffers are kept out.
     # The cells that placement and the tree keep out stay out here too.
-    set_dont_use [get_lib_cells {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfbbp_1}]
-    set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
+    set ::eco_dont_use [concat {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfbbp_1} $::env(ECO_DONT_USE)]
+    set_dont_use [get_lib_cells $::eco_dont_use]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    resize_cap_violators $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)
+    place_weak_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_MOVE_SLEW)
     # After setup repair: the driver's net keeps its extracted wire until the
     # block is routed again, so timed at once the buffer only adds its delay.
     buffer_slow_outputs $::env(ECO_SETUP_MARGIN) $::env(ECO_PATH_SLEW) $::env(ECO_PATH_BUFFER)
@@ -264,7 +433,8 @@ proc eco_round {round} {
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
             continue
         }
-        if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
+            ![dict exists $::eco_moved $name]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -390,6 +560,7 @@ proc eco_round {round} {
     puts "eco: round $round, every net is wired"
 }
 
+set ::eco_moved [dict create]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     eco_round $round
 }

@@ -23,10 +23,16 @@ reason. The owning net of an island is the net of the via that stands
 inside it and has a pad on the layer, read from the DEF's NETS section
 (another net's via of other layers may stand at the same point).
 
-OUT.tsv has one row per island:
+It then takes each notch of a merged polygon under the layer's spacing
+(two edges of one polygon closer than the spacing, as where the pads of two
+stacked vias stand a few nanometres apart beside a wire's corner) and plans
+the smallest rectangle on the polygon's net, spanned by the polygon's own
+corners, that closes it and keeps the spacing to every other polygon.
+
+OUT.tsv has one row per island or notch:
   patch  NET LAYER X Y DX1 DY1 DX2 DY2   (a rectangle relative to the via point X Y, in DEF units)
   left   NET LAYER X Y REASON
-and a last row 'total LAYER ISLANDS PATCHED LEFT' per layer. The flow's
+and a last row 'total LAYER ISLANDS PATCHED LEFT NOTCHES FILLED LEFT' per layer. The flow's
 patch stage adds each patch to its net's routing as a DEF-style RECT.
 """
 
@@ -197,12 +203,50 @@ def main():
                 left += 1
                 continue
             scratch.shapes(store).insert(chosen)
-            out.write(f"patch\t{net}\t{name}\t{x}\t{y}\t{chosen.left - x}\t{chosen.bottom - y}\t"
-                      f"{chosen.right - x}\t{chosen.top - y}\n")
+            _write_patch(out, net, name, x, y, chosen)
             patched += 1
-        out.write(f"total\t{name}\t{islands.count()}\t{patched}\t{left}\n")
-        print(f"min_area: {name}: {islands.count()} islands under {area} um2, {patched} patched, {left} left",
-              flush=True)
+
+        # Notches: two edges of one merged polygon closer than the spacing.
+        # Pin access can stand a Via1 20 nm off the Via2 above it; the two
+        # Metal2 pads (0.20 and 0.21 um wide) then step out 5 nm and 5 nm
+        # beside the end of the wire below them, and the lowest step's corner
+        # stands 0.205 um from the wire's inner corner on the pad's other
+        # side (the clean build of commit c4f187f, against 0.21 um); the
+        # router's own check passes it. Each notch gets the smallest
+        # rectangle, spanned by the polygon's own corners near it, that
+        # leaves no notch there and keeps the spacing to every other polygon.
+        notches = everything.notch_check(space, False, db.Metrics.Euclidian)
+        filled = unfilled = 0
+        for pair in notches.each():
+            box = pair.bbox()
+            x, y = box.center().x, box.center().y
+            polygon = None
+            owners = set()
+            for candidate in near(box):
+                if (db.Region(candidate) & db.Region(box.enlarged(1, 1))).is_empty():
+                    continue
+                nets = {net for net, px, py in _inside(buckets, candidate.bbox())
+                        if candidate.inside(db.Point(px, py))}
+                if nets:
+                    owners |= nets
+                    polygon = candidate
+            if len(owners) != 1:
+                out.write(f"left\t{'-' if not owners else sorted(owners)[0]}\t{name}\t{x}\t{y}\t"
+                          f"notch in a polygon of {len(owners)} routed nets\n")
+                unfilled += 1
+                continue
+            net = owners.pop()
+            rect = _notch_fill(polygon, box, space, lambda r: clear(r, polygon))
+            if rect is None:
+                out.write(f"left\t{net}\t{name}\t{x}\t{y}\tno fill closes the notch and keeps {spacing} um spacing\n")
+                unfilled += 1
+                continue
+            scratch.shapes(store).insert(rect)
+            _write_patch(out, net, name, x, y, rect)
+            filled += 1
+        out.write(f"total\t{name}\t{islands.count()}\t{patched}\t{left}\t{notches.count()}\t{filled}\t{unfilled}\n")
+        print(f"min_area: {name}: {islands.count()} islands under {area} um2, {patched} patched, {left} left; "
+              f"{notches.count()} notches under {spacing} um, {filled} filled, {unfilled} left", flush=True)
     out.close()
 
 
@@ -210,6 +254,8 @@ BUCKET = 2000
 GRID = 5
 # Farthest reach of a bridge to a neighbour of the same net, in DEF units
 BRIDGE = 1000
+# Most rectangles tried for one notch
+MAX_NOTCH_CANDIDATES = 2000
 
 
 def _positions(box, vertical, min_area):
@@ -231,6 +277,41 @@ def _positions(box, vertical, min_area):
             yield db.Box(box.left, start, box.right, start + length)
         else:
             yield db.Box(start, box.bottom, start + length, box.top)
+
+
+def _write_patch(out, net, layer, x, y, rect):
+    """A plan row: the rectangle on the net's layer, relative to the point x y."""
+    out.write(f"patch\t{net}\t{layer}\t{x}\t{y}\t{rect.left - x}\t{rect.bottom - y}\t"
+              f"{rect.right - x}\t{rect.top - y}\n")
+
+
+def _notch_fill(polygon, box, space, clear):
+    """The smallest rectangle that closes a notch of the polygon at the box.
+
+    Candidates are spanned by the x and y of the polygon's corners within
+    the spacing of the notch; each must touch the polygon, add metal, keep
+    the spacing to other polygons (clear) and leave the merged polygon with
+    no notch within the spacing of the box.
+    """
+    window = box.enlarged(space, space)
+    clip = db.Region(window.enlarged(2 * space, 2 * space))
+    base = db.Region(polygon)
+    local = base & db.Region(window)
+    xs = sorted({point.x for piece in local.each() for point in piece.each_point_hull()})
+    ys = sorted({point.y for piece in local.each() for point in piece.each_point_hull()})
+    candidates = [db.Box(x1, y1, x2, y2) for i, x1 in enumerate(xs) for x2 in xs[i + 1:]
+                  for j, y1 in enumerate(ys) for y2 in ys[j + 1:]]
+    candidates.sort(key=lambda rect: (rect.area(), rect.left, rect.bottom))
+    for rect in candidates[:MAX_NOTCH_CANDIDATES]:
+        piece = db.Region(rect)
+        if (piece - base).is_empty() or (piece & base).is_empty():
+            continue
+        merged = ((base + piece) & clip).merged()
+        if any(pair.bbox().touches(window) for pair in merged.notch_check(space, False, db.Metrics.Euclidian).each()):
+            continue
+        if clear(rect):
+            return rect
+    return None
 
 
 def _bridges(box):
