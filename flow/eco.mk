@@ -14,7 +14,8 @@ export ECO_MOVE_SLEW    = 0.4
 # and the delay cells, which it otherwise takes as the smallest buffers left
 export ECO_DONT_USE     = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # Rounds of repair, route and extraction
-export ECO_ROUNDS       = 2
+# A third round takes what the second one's moves and resizes bring out
+export ECO_ROUNDS       = 3
 # Wires within this reach (um) of a boxed-in island are routed again with it
 export ECO_ISLAND_REACH = 1.0
 

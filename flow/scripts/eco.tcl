@@ -133,10 +133,11 @@ proc db_inst {name} {
     return $inst
 }
 
-# The worst setup path to each endpoint under the margin (ns), slow corner
-proc failing_paths {margin} {
+# The setup paths under the margin (ns) at the slow corner, the given number
+# of the worst to each endpoint
+proc failing_paths {margin {per_endpoint 1}} {
     return [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $margin]
+        -endpoint_path_count $per_endpoint -slack_max $margin]
 }
 
 # The database instance whose output pin is a slow logic output
@@ -172,10 +173,14 @@ proc slow_logic_output {pin slew} {
 # has one load in a standard cell is set down at that load, so that the
 # long wire moves to its inputs, whose drivers are stronger. The detailed
 # placement below legalizes it; the round then routes its nets again.
+# Every failing path to an endpoint is taken, not only the worst: in run
+# eco-8, which took the worst alone, the first-level gate of one pair of
+# macros moved, and the other pair's gate into the same second level then
+# failed instead (-0.046 ns).
 proc place_weak_drivers {margin slew} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    foreach path [failing_paths $margin] {
+    foreach path [failing_paths $margin 16] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             set inst [slow_logic_output $pin $slew]
