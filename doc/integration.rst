@@ -9,9 +9,10 @@ registers are specified in the interface specification, and this note gives what
 around the block and how you bring it up and test it.
 
 The figures of the routed block are those of run ``signoff-5`` (commit ``2ab17fd``) unless another run is
-named; the clocks, the supply, scan and BIST give the figures of ``signoff-9`` (commit ``c4f187f``), the
-latest full sign-off run. The block is not signed off: the misses of ``signoff-9`` are listed in the
-README's section "Release 1.0".
+named; the clocks, the supply, scan and BIST give the figures of ``signoff-10`` (commit ``660c1db``), the
+build of release 1.0. The sign-off command signs that build off (``SIGNOFF PASS``); the sample clock's
+skew and three short pieces of its trunk miss the project's own limits, as the README's section
+"Release 1.0" lists.
 
 Outline and layers
 ------------------
@@ -259,17 +260,17 @@ them. Balance the chip's tree against these figures.
    * - ``clk_sample``
      - 7.518 ns (133 MHz)
      - 0.20 / 0.05 ns
-     - 1.956 to 2.635 ns
-     - 0.679 ns
+     - 1.956 to 2.642 ns
+     - 0.686 ns
      - 3.0 / 0.6 ns
-     - ``signoff-9``
+     - ``signoff-10``
    * - ``clk_write``
      - 8.0 ns (125 MHz)
      - 0.25 / 0.05 ns
      - 1.705 to 2.058 ns
      - 0.354 ns
      - 2.7 / 0.6 ns
-     - ``signoff-9``
+     - ``signoff-10``
    * - ``scan_clk``
      - 40 ns (25 MHz)
      - 0.25 / 0.05 ns
@@ -278,7 +279,7 @@ them. Balance the chip's tree against these figures.
      - none set
      - none
 
-Note that the sample clock misses its skew limit by 0.079 ns, while both clocks are within their insertion limits; the Liberty models carry these insertion delays. The write
+Note that the sample clock misses its skew limit by 0.086 ns, while both clocks are within their insertion limits; the Liberty models carry these insertion delays. The write
 tree is delayed behind its root mux toward the sample tree on purpose, because in shift mode both trees
 run on ``scan_clk`` and every port counts from their mean arrival.
 
@@ -308,11 +309,11 @@ figures are measured from the taps, so the chip grid's own drop up to the taps c
    * - Power at the workload, sign-off corner
      - 121.48 mW, 101.2 mA a rail
      -
-     - ``signoff-9``
+     - ``signoff-10``
    * - Current of one tap, at the workload / at 1.25 times peak
      - 20.2 mA / 25.3 mA
      -
-     - ``signoff-9``
+     - ``signoff-10``
    * - Power of a memory BIST pass, worst slot, against the write pass
      - 120.47 mW against 130.31 mW
      -
@@ -320,9 +321,9 @@ figures are measured from the taps, so the chip grid's own drop up to the taps c
    * - Static IR drop at 1.25 times peak, VDD / VSS, ``make check-power-grid``
      - 0.311% / 0.252%
      - 2%
-     - ``signoff-9``
+     - ``signoff-10``
 
-The grid meets its electromigration limit: the Metal1 rails carry at most 87.6% of the derated limit at 1.25 times peak, and no segment or via is over it (run ``signoff-9``, ``make check-power-grid``).
+The grid meets its electromigration limit: the Metal1 rails carry at most 87.6% of the derated limit at 1.25 times peak, and no segment or via is over it (run ``signoff-10``, ``make check-power-grid``).
 
 Resets and bring-up
 -------------------
@@ -381,19 +382,19 @@ netlist.
      - ``scan_in_sample[0]`` to ``[6]``
      - ``scan_out_sample[0]`` to ``[6]``
      - 1,164 each
-     - ``signoff-9``
+     - ``signoff-10``
    * - Sample 7
      - ``scan_in_sample[7]``
      - ``scan_out_sample[7]``
      - 1,160
-     - ``signoff-9``
+     - ``signoff-10``
    * - Write
      - ``scan_in_write``
      - ``scan_out_write``
      - 276
-     - ``signoff-9``
+     - ``signoff-10``
 
-The scan check of ``signoff-9`` (``make check-scan`` on the final netlist) shifted every chain end to end
+The scan check of ``signoff-10`` (``make check-scan`` on the final netlist) shifted every chain end to end
 and read every bit back. It enters and runs shift mode as follows, and the tester should do the same:
 
 1. Hold both resets low with both functional clocks running and ``test_mode`` low, so that each root mux
@@ -449,15 +450,15 @@ flags in ``STATUS``.
      - 1 ``BIST_DONE``, 2 ``BIST_FAIL``
      - TM x 4, RM x 4, MEAS x 2, SINE
      - 28,235 ``clk_sample`` cycles
-     - ``signoff-9``
+     - ``signoff-10``
    * - Write domain done / fail
      - ``bist_done_write``, ``bist_fail_write``
      - 3 ``BIST_DONE_WRITE``, 4 ``BIST_FAIL_WRITE``
      - TPL
      - 2,575 ``clk_write`` cycles
-     - ``signoff-9``
+     - ``signoff-10``
 
-The cycle counts are those of the BIST check of ``signoff-9`` (``make check-bist`` on the final netlist),
+The cycle counts are those of the BIST check of ``signoff-10`` (``make check-bist`` on the final netlist),
 which found both domains done with no fail flag. The write flags in ``STATUS`` lag their pins by two to
 three sample cycles.
 

@@ -610,17 +610,40 @@ found 59,396 Metal2 islands and none on Metal3 to Metal5, patched 59,384, and le
 in closer than the spacing allows; the routing check then counted 10 minimum-area faults and the DRC 10
 M2.d faults. Those islands need the router to move a wire.
 
+The same script fills notches. Pin access can also stand a ``Via1`` 20 nm off the ``Via2`` above it; the
+two Metal2 pads, 0.20 and 0.21 um wide, then step out beside the end of the wire below them, and the step's
+corner stands 0.205 um from the wire's inner corner across the pad, under the 0.21 um spacing (the one DRC
+fault of ``signoff-9``, which the router's own check passes). For each notch of a routed polygon closer
+than the layer's spacing, the script takes the smallest rectangle spanned by the polygon's own corners
+near it that leaves no notch there and keeps the spacing to every other polygon, and adds it to the
+polygon's net. On the final DEF of ``signoff-9`` (run ``notch-1``) it found that one notch and filled it with a 10 x 20 nm
+rectangle; the DRC of run ``eco-8`` then found no fault.
+
 Repair on the routed block
 ''''''''''''''''''''''''''
 
 Between the detailed route and the patch stage, ``make eco`` (``flow/scripts/eco.tcl``) repairs the block
 on its extracted wires in ``ECO_ROUNDS`` rounds. Each round extracts the routed wires with the kit's OpenRCX
-rules, gives each SRAM input over its slew limit a buffer of its own beside its pin, repairs slew,
-capacitance and setup with the resizer, puts a buffer after each logic output slower than 0.6 ns on a path
-still under the setup margin (the bank mux's ``a22oi_1`` first level has no larger size), repairs hold,
-legalizes only the new and resized cells, and routes again only the nets that changed, the nets of their
-row neighbours and the nets of the boxed-in islands above. A net that a round changes is timed without
-wires until that round's route is extracted, so the next round sees what the change gave.
+rules, gives each SRAM input over its slew limit a buffer of its own beside its pin, repairs slew and
+capacitance with the resizer, resizes each driver still over its capacitance limit, repairs setup, sets
+slow single-load gates of the failing paths down at their load, puts a buffer after each logic output
+still slower than 0.6 ns on a path under the setup margin, repairs hold, legalizes only the new, resized
+and moved cells, and routes again only the nets that changed, the nets of their row neighbours and the
+nets of the boxed-in islands above. A net that a round changes is timed without wires until that round's
+route is extracted, so the next round sees what the change gave.
+
+Two of those steps are the stage's own. The resizer's ``repair_design`` reported two capacitance misses of
+``signoff-9`` (a ``sdfrbpq_1`` at 318 fF and a ``buf_1`` at 309 fF, against 300 fF) in every round and
+left them; each driver over its limit after it now takes the smallest size of its family whose limit
+holds the load with the 10% margin, outside the cells kept out of the stage. The read that failed
+``signoff-9`` by 0.155 ns ran from an SRAM's pin buffer 365 um to the bank mux's first level, an
+``a22oi_1`` (the kit's only size), which drove 140 um on to the second level at a 0.63 ns slew. A buffer
+at that gate's output came out worse (run ``eco-7``, -0.217 ns), since legalization left the buffer at the
+far end. Each logic cell on a failing path (up to 16 paths an endpoint) whose output is slower than
+``ECO_MOVE_SLEW`` (0.4 ns) and drives one standard cell is now set down at that cell, so that the long
+wire moves to its inputs, which the pin buffers drive. Three rounds run: on the route of ``signoff-9``
+(run ``eco-9``) the first set down five first-level gates and resized three drivers, the second set down
+three gates, and the third changed nothing.
 
 Routing again on a routed block needs the router to read the block's wires back, and this OpenROAD
 release's reader misreads two forms that its own writer leaves in the database: a turn into a point with

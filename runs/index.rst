@@ -288,6 +288,15 @@ run that decided something follows the table.
      - 141 at the first route; 0 router violations
      - 1 M2.b
      - 1.398 (sign-off)
+   * - ``signoff-10``
+     - ``660c1db`` (clean)
+     - Repair stage, patch, GDS, full sign-off, own checks, views; release run ``release-3``
+     - +0.013 / met (sign-off)
+     - 0
+     - met in both modes
+     - 141 at the first route; 0 router violations
+     - clean
+     - 1.398 (sign-off)
 
 Records
 -------
@@ -322,6 +331,8 @@ Records
 * ``grid_13.rst``: supply grid trials within the TopMetal1 slit limit (run ``grid-13``).
 * ``signoff_9.rst``: the clean build with the grid inside the slit limit (runs ``signoff-9``, ``eco-6``,
   ``eco-7``, ``record-7``).
+* ``signoff_10.rst``: the clean build with the repair stage's gate moves, resizes and notch fills, and the
+  release run (runs ``notch-1``, ``eco-8``, ``eco-9``, ``record-8``, ``signoff-10``, ``release-3``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
@@ -384,3 +395,10 @@ Runs of this series: ``grid-13`` (record "Supply grid trials within the TopMetal
 
 ``ci-9`` is ``.ci/run`` on a clean clone of ``a0a463c`` with an empty home folder, beside a repair stage
 of another build (run ``eco-7``): 8 passed, 0 failed, 8 min 9 s.
+
+Runs of this series: ``notch-1`` (the repair stage's notch search, run by hand on the final DEF of
+``signoff-9``), ``eco-8`` and ``eco-9`` (the repair stage of commits ``326a5ac`` and ``660c1db`` on copies of
+``signoff-9``'s route stage, then ``signoff run --only slack,electrical,routing`` and, for ``eco-8``,
+``--only drc``), ``record-8`` (which rewrote ``runs/signoff.csv`` from the build of ``eco-9``),
+``signoff-10`` and ``release-3`` (record "Clean build with the repair stage's gate moves, resizes and notch
+fills").

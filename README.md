@@ -8,7 +8,7 @@ clock and the write gate so that the final wedges are written on true circles at
 flat block, `kamacite_ssw`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a write clock of up to
 125 MHz and twelve single-port SRAM macros.
 
-![Routed layout of run signoff-9](runs/routed.png)
+![Routed layout of run signoff-10](runs/routed.png)
 
 The specification is `doc/plan.rst` (units, pipeline, memories, floorplan and clocking) and
 `doc/interface.rst` (ports, packets, registers and result words). `doc/integration.rst` is what a chip
@@ -18,65 +18,66 @@ holds the record of every run that decided something.
 ## Targets and results
 
 Figures name the run in `runs/index.rst` that gave them. Timing is at the slow corner with 5% derates and
-the specification's uncertainties. `signoff-9` is a clean clone of commit `c4f187f` and an empty build
+the specification's uncertainties. `signoff-10` is a clean clone of commit `660c1db` and an empty build
 folder taken through one `make signoff`, in both modes at the slow, typical and fast corners, followed by
-every own check and the hand-off views (record "Clean build with the grid inside the slit limit",
-`runs/signoff_9.rst`). The views' read-back stopped at that commit on a check that counted the 150 um
-supply pins as open; `make views` and `make test-views` passed on the same build with the check of
-commit `5221b0f`, which changes nothing else.
+every own check and the hand-off views (record "Clean build with the repair stage's gate moves, resizes
+and notch fills", `runs/signoff_10.rst`). While the repair stage ran, the clone moved on to `57dbb46`,
+whose two commits change only `signoff/pending` and `runs/signoff.csv`, which no flow stage reads; the
+sign-off command read those files of `57dbb46`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,254 at `LANES` = 2 (58,259 counted by sign-off) | `signoff-9` | met |
+| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,254 at `LANES` = 2 (58,259 counted by sign-off) | `signoff-10` | met |
 | Starting utilization | 53% | 53.1% | `signoff-5` | met |
 | Core outline | 1.4:1 wide; die at most 3,477,000 um2 | 2,177.76 x 1,557.36 um, 1.398:1; die 3,476,780 um2 | `signoff-5` | met |
-| Pin-to-result latency | at most 24 cycles | 23 cycles | `signoff-9` (bench) | met |
-| Wedge throughput, sustained write pass | 100% | 100% | `signoff-9` (bench) | met |
-| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `signoff-9` (bench) | met |
-| Line and branch coverage | 90% each | every item of `coverage` passed | `signoff-9` | met |
-| Mutants caught | 26 of 30 / 14 of 20 | every item of `mutants` passed | `signoff-9` | met |
-| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `signoff-9` | met |
-| Router violations | none | 0 after the route and after each repair round | `signoff-9` | met |
-| Antenna ratio | 200 | none over (`antenna` passes) | `signoff-9` | met |
-| LVS | clean | clean | `signoff-9` | met |
-| Setup and hold after routing, both modes, every corner | no violation | `func` setup -0.155 ns on 1 endpoint, a TM read whose bank-mux gate drives its wire at a 0.63 ns slew (`signoff-8`: -0.326 ns on 25); every hold check met (+0.111 ns) | `signoff-9` | open |
-| Slew and capacitance | Liberty limits | every slew met; two capacitance misses, 318.2 and 309.5 fF against 300 fF (`signoff-8`: one, 357.6 fF) | `signoff-9` | open |
-| Sign-off routing check | clean | clean (3 faults in `signoff-8`) | `signoff-9` | met |
-| DRC | clean | 1 M2.b (13 in `signoff-8`, 10 of them Slt.c.TM1); density not checked | `signoff-9` | open |
-| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.635 / 2.058 ns (extracted) | `signoff-9` | met |
-| Skew per domain, SRAM clock pins included | 0.6 ns | 0.679 / 0.354 ns (extracted) | `signoff-9` | open |
-| Clock slew | 150 ps | no pin over (`clocks` passes) | `signoff-9` | met |
-| Static IR drop at 1.25 times peak | 2% per rail | 0.311% VDD, 0.252% VSS | `signoff-9` | met |
-| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 78.5% / 87.6% of it, no segment or via over (`signoff-8`: 117.4%, 7 over); every other layer within 16% | `signoff-9` | met |
-| Clock-trunk current | same limit | at most 17.5% of it; three short Metal2 pin-access pieces at default width (seven in `signoff-8`) | `signoff-9` | open |
+| Pin-to-result latency | at most 24 cycles | 23 cycles | `signoff-10` (bench) | met |
+| Wedge throughput, sustained write pass | 100% | 100% | `signoff-10` (bench) | met |
+| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `signoff-10` (bench) | met |
+| Line and branch coverage | 90% each | every item of `coverage` passed | `signoff-10` | met |
+| Mutants caught | 26 of 30 / 14 of 20 | every item of `mutants` passed | `signoff-10` | met |
+| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `signoff-10` | met |
+| Router violations | none | 0 after the route and after each repair round | `signoff-10` | met |
+| Antenna ratio | 200 | none over (`antenna` passes) | `signoff-10` | met |
+| LVS | clean | clean | `signoff-10` | met |
+| Setup and hold after routing, both modes, every corner | no violation | `func` setup +0.013 ns (`signoff-9`: -0.155 ns on 1 endpoint); every hold check met (+0.111 ns) | `signoff-10` | met |
+| Slew and capacitance | Liberty limits | no pin over (`signoff-9`: two capacitance misses, 318.2 and 309.5 fF against 300 fF) | `signoff-10` | met |
+| Sign-off routing check | clean | clean | `signoff-10` | met |
+| DRC | clean | clean (`signoff-9`: 1 M2.b); density not checked | `signoff-10` | met |
+| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.642 / 2.058 ns (extracted) | `signoff-10` | met |
+| Skew per domain, SRAM clock pins included | 0.6 ns | 0.686 / 0.354 ns (extracted) | `signoff-10` | open |
+| Clock slew | 150 ps | no pin over (`clocks` passes) | `signoff-10` | met |
+| Static IR drop at 1.25 times peak | 2% per rail | 0.311% VDD, 0.252% VSS | `signoff-10` | met |
+| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 78.5% / 87.6% of it, no segment or via over; every other layer within 16% | `signoff-10` | met |
+| Clock-trunk current | same limit | at most 17.5% of it; three short Metal2 pin-access pieces at default width | `signoff-10` | open |
 | CI time | 20 minutes | 6 min 45 s idle, 8 min 9 s beside a repair stage | `ci-8`, `ci-9` | met |
 
-The own checks of `make signoff` on `signoff-9`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
+The own checks of `make signoff` on `signoff-10`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
 memory BIST (both domains done after 28,235 and 2,575 cycles, no fail flag), stuck-bit BIST (the fault is
 flagged after 23,517 cycles), reset X-state and power-grid checks pass on the final netlist and database;
 the clock-tree and clock-trunk checks fail with the figures above. Every hand-off view was built and read
-back (with the read-back check of commit `5221b0f`).
+back.
 
-The block is not signed off: `signoff-9` ends in `SIGNOFF FAIL` (24 checks passed; failed: routing, which
-found nothing but still had a pending row, since removed, and record, whose figures file then was
-rewritten from this run by `record-7`; open: drc, slack, electrical), and every miss stands in
-`signoff/pending` with its figure and cause.
+The block is signed off by the sign-off command: `signoff-10` ends in `SIGNOFF PASS` (29 checks passed;
+lock, frozen, rebuilt, levels and faults not applicable), and so does the release run on it. Two of the
+project's own checks fail, the sample clock's skew and the trunk's rule on three short pieces; they are
+open rows of `signoff/pending`, and `make signoff` fails on them.
 
 ## Release 1.0
 
-Release 1.0 is not made. The release run (`signoff run signoff/kamacite_ssw.toml --release`) allows no open
-row, and the run of record, `signoff-9` at commit `c4f187f`, ends with drc, slack and electrical open
-(`release-2` on `signoff-7` ended in `SIGNOFF FAIL`). These rows of `signoff/pending` stay open:
+Release 1.0 is the build of `signoff-10`: commit `660c1db` for every flow stage, `57dbb46` for the pending
+rows and figures file that the sign-off command read. The release run, `signoff run
+signoff/kamacite_ssw.toml --release` on that build (run `release-3`), ends in `SIGNOFF PASS kamacite_ssw:
+29 passed`. The block is signed off by the sign-off command; it does not meet two of the project's own
+checks, whose rows of `signoff/pending` stay open:
 
-- `kamacite_ssw:slack`: `func` setup -0.155 ns on one endpoint, the TM read into `tm_read[39]`, whose
-  bank-mux gate (`sg13g2_a22oi_1`) drives 45.9 fF of wire at a 0.63 ns slew; a third repair round (run
-  `eco-6`) changed nothing, and a buffer on that gate (run `eco-7`) made it -0.217 ns;
-- `kamacite_ssw:electrical`: two capacitance misses, 318.2 and 309.5 fF against 300 fF, which the repair
-  stage sees and does not take off;
-- `kamacite_ssw:drc`: one Metal2 notch (M2.b), cause not traced;
-- `clock_tree_skew`: sample-clock skew 0.679 ns against 0.6 ns;
-- `clock_trunk_rule`: three Metal2 pin-access pieces of the sample trunk at the default width, which this
-  OpenROAD release's router narrows near pins.
+- `clock_tree_skew`: sample-clock skew 0.686 ns against 0.6 ns, insertion 1.956 to 2.642 ns; the tree is
+  balanced on the placement estimate, and the register tree alone spread about 0.41 ns on extracted wires in `signoff-9`;
+- `clock_trunk_rule`: three Metal2 pin-access pieces of the sample trunk, 1.0 to 2.7 um long, at the
+  default width (at most 17.5% of the derated current limit), which this OpenROAD release's router narrows
+  near pins.
+
+To build every view of the release from a clean checkout: `make signoff` (or `make final` then `make
+views`); the views land in `build/kamacite_ssw/views` and each is read back.
 
 The hand-off views build from the final database with `make views` (and at the end of `make signoff`) into
 `build/kamacite_ssw/views`, and each is read back by the tool that would use it:
@@ -188,6 +189,12 @@ scripts under keys without a colon, and the section "Release 1.0" above lists th
   finish"). A net that a round changes is timed without wires until that round is routed and extracted,
   so a round can leave new slew misses that only the next round sees; the last round's are left to the
   sign-off run.
+- The repair stage's own extraction reads more pessimistic setup than the sign-off command's: -0.213 ns
+  on 4 endpoints at the end of the stage in `signoff-10`, where the sign-off reads +0.013 ns and no
+  endpoint under 0. The difference was not traced; the stage repairs against its own figure.
+- The repair stage sets slow gates down at their load without timing the move first (the moved gate's
+  nets have no wires until the round is routed), so a move can make a path worse; the next round's
+  extraction judges it, and the last round's moves only the sign-off run.
 - The first global route overflows at two places next to the macros' pins (140 in `signoff-5`, 132 in
   `signoff-8`, 141 in `signoff-9`), and with a Metal5 tie bar in every row the last incremental
   global route keeps a few gcells of overflow in the TM quad's slot; the detailed router clears it.
