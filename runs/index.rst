@@ -402,3 +402,6 @@ Runs of this series: ``notch-1`` (the repair stage's notch search, run by hand o
 ``--only drc``), ``record-8`` (which rewrote ``runs/signoff.csv`` from the build of ``eco-9``),
 ``signoff-10`` and ``release-3`` (record "Clean build with the repair stage's gate moves, resizes and notch
 fills").
+
+``ci-10`` is ``.ci/run`` on a clean clone of ``2e36720`` with an empty home folder, on an otherwise idle
+machine: 8 passed, 0 failed, 7 min 36 s.

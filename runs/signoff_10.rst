@@ -145,7 +145,9 @@ Own checks
 
 ``make signoff`` ended with ``signoff: verdict PASS, own checks failed, views built`` and failed, as it
 must with an own check failing. Every view was built and read back (``views: every view in
-build/kamacite_ssw/views reads back``). ``make test-views`` was not run on this build.
+build/kamacite_ssw/views reads back``). ``make test-views`` then ran on the same build folder: ``views: 11
+of 11 cases as expected`` (the truncated power netlist stops OpenROAD with a segmentation fault, which the
+case counts as the failure it expects, as in ``signoff-9``).
 
 Against ``signoff-9``
 ---------------------
