@@ -183,7 +183,7 @@ Every miss stands in `signoff/pending`, one row each with its figure and cause, 
 scripts under keys without a colon, and the section "Release 1.0" above lists them. Beyond them:
 
 - The repair stage's incremental global route writes its congestion report under a garbled file name in
-  the working folder (an OpenROAD fault, seen in `signoff-8`; `signoff-9` left no such file). The files are not committed.
+  the working folder (an OpenROAD fault, seen in `signoff-8` and `signoff-10`, two files; `signoff-9` left none). The files are not committed.
 - The repair stage on the routed block (`make eco`) works around two misreadings of the router's own
   wires by writing every wire again before it routes (record "Repair on the routed block, made to
   finish"). A net that a round changes is timed without wires until that round is routed and extracted,
@@ -196,7 +196,7 @@ scripts under keys without a colon, and the section "Release 1.0" above lists th
   nets have no wires until the round is routed), so a move can make a path worse; the next round's
   extraction judges it, and the last round's moves only the sign-off run.
 - The first global route overflows at two places next to the macros' pins (140 in `signoff-5`, 132 in
-  `signoff-8`, 141 in `signoff-9`), and with a Metal5 tie bar in every row the last incremental
+  `signoff-8`, 141 in `signoff-9` and `signoff-10`), and with a Metal5 tie bar in every row the last incremental
   global route keeps a few gcells of overflow in the TM quad's slot; the detailed router clears it.
 - The patch stage does not check antennas after it adds metal. In `signoff-6` one net that had five
   patches broke the antenna rule (ratio 257.89 against 200); whether the patches caused it was not traced.
