@@ -99,7 +99,7 @@ CORNER_LIBS := $(FAST_LIB) $(MACRO_FAST_LIBS) flow/scripts/corners.tcl
 
 # Clock trees and repair
 $(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_place.odb flow/scripts/cts.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS CLOCK_TRUNK_BUFFER CLOCK_TRUNK_TAPS CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN WRITE_CLOCK_DELAY_CELL WRITE_CLOCK_DELAY_CELLS CLOCK_BALANCE_CELL SCAN_CLOCK_BUFFER SCAN_OUT_BUFFER CTS_LEAF_BUFFER REPAIR_UTILIZATION)
+	$(call stamp,$(BUILD_DIR)/4_place.odb flow/scripts/cts.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS CLOCK_TRUNK_BUFFER CLOCK_TRUNK_TAPS CLOCK_CHANNELS CLOCK_CHANNEL_GAP CLOCK_CHANNEL_REPEAT CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN WRITE_CLOCK_DELAY_CELL WRITE_CLOCK_DELAY_CELLS CLOCK_BALANCE_CELL SCAN_CLOCK_BUFFER SCAN_OUT_BUFFER CTS_LEAF_BUFFER SRAM_HANG_BY_ARRIVAL SRAM_CLOCK_BUFFER SRAM_HANG_DISTANCE SRAM_CLOCK_LEAD REPAIR_UTILIZATION)
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
@@ -113,7 +113,7 @@ $(BUILD_DIR)/5_shift.odb: $(BUILD_DIR)/5_shift.stamp
 
 # Global route
 $(BUILD_DIR)/6_grt.stamp: $(BUILD_DIR)/5_shift.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_shift.odb flow/scripts/global_route.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS LAYER_ADJUSTMENTS GRT_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN REPAIR_UTILIZATION MAX_WIRE_LENGTH)
+	$(call stamp,$(BUILD_DIR)/5_shift.odb flow/scripts/global_route.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS LAYER_ADJUSTMENTS GRT_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN REPAIR_UTILIZATION MAX_WIRE_LENGTH GRT_LEGALIZE_FIRST CLOCK_CHANNELS)
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_grt.stamp
 	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(LOGS)/6_grt.log
@@ -223,6 +223,14 @@ check-xstate:
 check-clock-tree:
 	@mkdir -p $(LOGS)
 	DB=$(CHECK_DB) SPEF=$(SPEF) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
+
+# Sample clock arrivals by sink and by tree stage, a report for tracing skew
+# (DB, SPEF as above; OUT a folder for sinks.tsv and stages.tsv)
+.PHONY: report-clock-arrivals
+report-clock-arrivals:
+	@mkdir -p $(LOGS)
+	DB=$(CHECK_DB) SPEF=$(SPEF) OUT=$(or $(OUT),$(BUILD_DIR)/reports/clock_arrivals) \
+	  $(OPENROAD) scripts/clock_arrivals.tcl 2>&1 | tee $(LOGS)/clock_arrivals.log
 
 # Hand-off views and the repair stage on the routed block
 -include flow/views.mk

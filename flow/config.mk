@@ -91,6 +91,12 @@ export MACRO_FAST_LIBS  = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lib/
 export SIGNAL_LAYERS    = Metal2-Metal5
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_TAPS = 3
+# Channel trees (1) or not (0, the flow of record): facing macro rows at most
+# CLOCK_CHANNEL_GAP um apart form a channel with a tree of its own, fed by
+# repeaters every CLOCK_CHANNEL_REPEAT um (trials ch4 to ch7, doc/plan.rst)
+export CLOCK_CHANNELS   = 0
+export CLOCK_CHANNEL_GAP = 100
+export CLOCK_CHANNEL_REPEAT = 400
 export CTS_BUFFERS      = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Liberty allows a fanout of 8 on every net, clock nets included
 export CTS_CLUSTER_SIZE = 8
@@ -105,6 +111,14 @@ export SCAN_CLOCK_BUFFER = sg13g2_buf_8
 export SCAN_OUT_BUFFER  = sg13g2_buf_4
 # Leaf buffer for registers that the tree builder left on an inner tree net
 export CTS_LEAF_BUFFER  = sg13g2_buf_8
+# Each SRAM clock has its own buffer. SRAM_HANG_BY_ARRIVAL = 1 hangs it on the
+# tree net within SRAM_HANG_DISTANCE um whose arrival puts the macro
+# SRAM_CLOCK_LEAD ns ahead of the registers near it; 0 (the flow of record)
+# hangs it one level above the nearest leaf buffer
+export SRAM_HANG_BY_ARRIVAL = 0
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_HANG_DISTANCE = 400
+export SRAM_CLOCK_LEAD  = 0.10
 export HOLD_MARGIN      = 0.05
 # Buffers between the write root mux and its tree, toward the sample tree's insertion
 export WRITE_CLOCK_DELAY_CELL = sg13g2_buf_4
@@ -116,6 +130,9 @@ export LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal
 export ROUTE_SETUP_MARGIN = 0.3
 export ROUTE_HOLD_MARGIN = 0.15
 # Longest wire that repair leaves unbuffered on the global routes, in um
+# Legalize the buffers of the pre-route repair before the first global route
+# (1), or not (0, the flow of record)
+export GRT_LEGALIZE_FIRST = 0
 export MAX_WIRE_LENGTH  = 1000
 export GRT_ITERATIONS   = 15
 export ANTENNA_ITERATIONS = 5

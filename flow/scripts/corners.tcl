@@ -76,6 +76,33 @@ proc report_insertion {tag} {
     }
 }
 
+# Report the spread of clock arrivals at the slow corner
+# Percentiles over every rising-edge register and SRAM clock pin of the
+# clock, and the earliest and latest few, so that a tail shows with its pins.
+proc report_arrival_spread {tag clock {count 5}} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            lappend arrivals [list [get_full_name $pin] $arrival]
+        }
+    }
+    set arrivals [lsort -real -index 1 $arrivals]
+    set n [llength $arrivals]
+    if {!$n} {
+        error "clock: no arrivals on $clock"
+    }
+    set line "clock: $tag $clock arrivals, $n pins:"
+    foreach pct {0 1 5 50 95 99 100} {
+        set i [expr {min($n - 1, $pct * $n / 100)}]
+        append line [format " p%d %.3f" $pct [lindex $arrivals $i 1]]
+    }
+    puts $line
+    foreach entry [concat [lrange $arrivals 0 [expr {$count - 1}]] [lrange $arrivals end-[expr {$count - 1}] end]] {
+        puts [format "clock:   %.3f %s" [lindex $entry 1] [lindex $entry 0]]
+    }
+}
+
 # Route in detail, then repair antennas while a violation is left
 # Each round of repair costs a pass of the router, so it runs only on a
 # violation, and again while one is left, up to ANTENNA_ROUNDS rounds.

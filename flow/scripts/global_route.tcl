@@ -16,6 +16,13 @@ repair_setup $::env(ROUTE_SETUP_MARGIN) $::env(REPAIR_UTILIZATION)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_utilization $::env(REPAIR_UTILIZATION)
 repair_design
+# Legalize the new buffers before the first route (GRT_LEGALIZE_FIRST = 1):
+# unlegalized, hold buffers of the SRAM input nets stood on a macro in trial
+# ch4, and the first route ran those nets through blocked gcells. Off in the
+# flow of record.
+if {$::env(GRT_LEGALIZE_FIRST)} {
+    detailed_placement
+}
 report_slack placed
 
 # Route
@@ -54,6 +61,9 @@ check_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/6_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_insertion routed
+if {$::env(CLOCK_CHANNELS)} {
+    report_arrival_spread routed clk_sample
+}
 report_slack routed
 
 # Check antennas

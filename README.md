@@ -147,6 +147,8 @@ The project's own checks cover what `signoff` does not:
     make check-bist-stuck   # the same with a stuck-bit SRAM model, which must end in the BIST's failure verdict
     make check-xstate       # no output unknown after either reset, in Icarus
     make check-clock-tree   # insertion delay and skew by domain, SRAM clock pins included
+    make report-clock-arrivals  # a report, no check: sample-clock arrivals by sink and by tree stage,
+                            # without derates, to trace where the skew comes from (OUT names its folder)
     make check-power-grid   # IR at 1.25 times peak, EM of every grid segment and via, five taps a rail
     make check-clock-trunk-current  # each piece of the sample-clock trunk, its rule, width and current
     make test-power-grid    # the two grid scripts on small good and bad cases in tests/cases
