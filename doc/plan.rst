@@ -551,6 +551,70 @@ and the late arrivals may spread by 0.35 ns at most. After balancing they spread
 check reads 2.06 to 2.61 ns with 0.55 ns of skew. Before, the same placement read 2.19 to 2.90 ns with
 0.70 ns.
 
+Skew on the routed block
+''''''''''''''''''''''''
+
+On the extracted block of ``signoff-10`` the sample tree spreads from 6.883 ns (``u_rm_b_odd``'s clock pin)
+to 7.290 ns (``u_mbist_sample.dout_q[60]``) at the slow corner with the derates set to 1, 0.406 ns, with a
+median of 6.959 ns (``make report-clock-arrivals``, run ``arrivals-10``). The check, with derates, reads
+0.686 ns. The late end is a tail: 141 sinks come more than 0.15 ns after the median, and 115 of them lie in
+the five channels between facing macro rows (the TM quad's slot, the RM pair's two slots and the
+measurement pair's slot). The tree builder clusters by distance, so the level-6 buffers that feed those
+channels stand outside them, below or above a macro, and their nets reach the leaf buffers in the channel
+round the macro's end. The placement estimate takes the straight line: ``clknet_6_58_0_clk_sample_branch_2``
+took 0.346 ns from its driver's input to its latest load on the extracted block and 0.200 ns on the placement
+estimate of the tree stage; the next three such nets 0.317 / 0.191, 0.291 / 0.165 and 0.304 / 0.207 ns, and
+the leaf buffers behind them 0.21 to 0.23 ns instead of 0.13 to 0.14, from the slower slew. The balance step
+therefore levels branches that are not level once routed.
+
+A fourth attempt gave each channel a tree of its own (``CLOCK_CHANNELS`` = 1): every register and SRAM clock
+pin of a channel goes to a channel net whose root buffer stands outside one end of the channel, fed from its
+slice's trunk tap by repeaters every 400 um that run beside the macros' ends (moved onto the branch net once
+the trees are built, so that the trunk gets no pin); the balance step treats each chain as a branch. The
+SRAMs were hung by arrival instead of by level (``SRAM_HANG_BY_ARRIVAL`` = 1), and the pre-route repair's
+buffers were legalized before the first global route (``GRT_LEGALIZE_FIRST`` = 1). The trials ran the
+tree stage onward on copies of ``signoff-10``'s placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Tree stage: skew, setup (ns)
+     - First global route: setup (ns), overflow
+   * - ``signoff-10``
+     - Flow of record
+     - 0.565, -0.315
+     - -0.595, 141
+   * - ``ch4``
+     - Channel trees, each root at the end nearer the core's middle, chains from the trunk taps
+     - 0.537, -0.234
+     - -4.818, 334
+   * - ``ch5``
+     - As ``ch4``, each root at the end with more room, buffers legalized before the first route
+     - 0.566, -0.275
+     - -2.017, 181
+   * - ``ch6``, ``ch7``
+     - As ``ch5``, chains moved to the branch nets after the build (``ch7``: the committed switches)
+     - 0.584, -0.256
+     - -1.924, 542
+
+Skew here is the check's figure on the placement estimate, with derates; setup is the sample clock's at
+the slow corner. Earlier forms stopped before global route: ``ch1`` fed each root from its branch driver
+by one unbuffered wire of up to 900 um, ``ch2`` hung the chains on the branch nets, where the tree builder
+took each for a sink and hung it a level or two down (0.707 ns at the tree stage), and ``ch3`` stopped
+when the balance step met the trunk's ``dont_touch``.
+
+The channel trees remove the late tail on the placement estimate (raw spread 0.312 ns in ``ch6``), but
+every form made the first global route worse: the channels hold the bank muxes, and a tree of their own
+puts its buffers and wires where the read data leave the channel. The worst paths of ``ch4`` and ``ch6``
+are reads and BIST compares that leave or enter a channel through an ``a22oi_1`` or a ``buf_1`` whose
+routed wire grew to 296 to 412 fF (``tm_read[40]``, ``u_mbist_sample.miss[3]``, ``tm_read[0]``), where
+``signoff-10`` met after its repair stage. The switches therefore stay off. What is left to try is a
+repair of the tree on the global routes, which moves the late channel leaves one level up where the
+parent has room, without new buffers in the channels.
+
+
 The write clock tree is local to the east band. In shift mode ``scan_clk`` runs down both trees, and every
 port is budgeted from the mean arrival over all registers, which the sample tree sets. With the write tree
 at 1.1 ns against the sample tree's 2.5 ns, the write pins missed output hold by 0.67 ns in signoff-0, so

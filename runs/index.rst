@@ -333,6 +333,8 @@ Records
   ``eco-7``, ``record-7``).
 * ``signoff_10.rst``: the clean build with the repair stage's gate moves, resizes and notch fills, and the
   release run (runs ``notch-1``, ``eco-8``, ``eco-9``, ``record-8``, ``signoff-10``, ``release-3``).
+* ``cts_2.rst``: where the routed sample-clock skew comes from, and channel clock trees tried against it
+  (runs ``arrivals-10``, ``ch1`` to ``ch7``, ``ch4p``, ``ch6p``, ``ch7b``, ``off-1``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
@@ -405,3 +407,10 @@ fills").
 
 ``ci-10`` is ``.ci/run`` on a clean clone of ``2e36720`` with an empty home folder, on an otherwise idle
 machine: 8 passed, 0 failed, 7 min 36 s.
+
+Runs of this series, on copies of ``signoff-10``'s placement (record "Channel clock trees for the routed
+skew"): ``arrivals-10`` (``make report-clock-arrivals`` on ``signoff-10``), ``ch1`` to ``ch7`` (the tree
+stage onward with channel trees; ``ch1`` to ``ch6`` from the code before commit ``6c629f7``, ``ch7`` and
+``ch7b`` from it with the switches on), ``ch4p`` and ``ch6p`` (the global-route stage of ``ch4`` and ``ch6``
+to its first route, with the worst paths written), and ``off-1`` (commit ``6c629f7`` with the switches
+off, tree and global-route stages, the same databases as ``signoff-10``).

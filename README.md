@@ -23,7 +23,10 @@ folder taken through one `make signoff`, in both modes at the slow, typical and 
 every own check and the hand-off views (record "Clean build with the repair stage's gate moves, resizes
 and notch fills", `runs/signoff_10.rst`). While the repair stage ran, the clone moved on to `57dbb46`,
 whose two commits change only `signoff/pending` and `runs/signoff.csv`, which no flow stage reads; the
-sign-off command read those files of `57dbb46`.
+sign-off command read those files of `57dbb46`. Commit `6c629f7` later added channel clock trees and two
+other changes to the tree and global-route stages behind switches that are off by default; with them off,
+both stages write the same databases as `signoff-10` (run `off-1`, record "Channel clock trees for the
+routed skew").
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -71,7 +74,10 @@ signoff/kamacite_ssw.toml --release` on that build (run `release-3`), ends in `S
 checks, whose rows of `signoff/pending` stay open:
 
 - `clock_tree_skew`: sample-clock skew 0.686 ns against 0.6 ns, insertion 1.956 to 2.642 ns; the tree is
-  balanced on the placement estimate, and the register tree alone spread about 0.41 ns on extracted wires in `signoff-9`;
+  balanced on the placement estimate, and the late tail is the channels between facing macro rows, fed
+  round the macros' ends (run `arrivals-10`). A tree for each channel removed the tail on the placement
+  estimate but made the first global route worse (-1.924 ns against -0.595 ns, runs `ch4` to `ch7`), so
+  its switch stays off;
 - `clock_trunk_rule`: three Metal2 pin-access pieces of the sample trunk, 1.0 to 2.7 um long, at the
   default width (at most 17.5% of the derated current limit), which this OpenROAD release's router narrows
   near pins.
@@ -207,6 +213,11 @@ scripts under keys without a colon, and the section "Release 1.0" above lists th
   `6c1ca2b`, run `signoff-6`) lowered the skew to 0.655 ns but moved seven SRAM clocks onto leaf nets and
   made the reads worse, and it is reverted; the SRAM clock choice that should go with it stopped global
   route with congestion (run `grt-14`).
+
+- In the flow of record the pre-route repair's buffers are not legalized before the first global route.
+  In trial `ch4` hold buffers of the measurement SRAMs' inputs stood on the sine macro there, and their
+  nets ran through blocked gcells. `GRT_LEGALIZE_FIRST` = 1 legalizes them first; it is off, since no
+  full build has run with it.
 
 Known weaknesses, not yet addressed:
 
