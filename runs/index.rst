@@ -414,3 +414,6 @@ stage onward with channel trees; ``ch1`` to ``ch6`` from the code before commit 
 ``ch7b`` from it with the switches on), ``ch4p`` and ``ch6p`` (the global-route stage of ``ch4`` and ``ch6``
 to its first route, with the worst paths written), and ``off-1`` (commit ``6c629f7`` with the switches
 off, tree and global-route stages, the same databases as ``signoff-10``).
+
+``ci-11`` is ``.ci/run`` on a clean clone of ``5dfbe7c`` with an empty home folder, beside the
+global-route stage of run ``ch7``: 8 passed, 0 failed, 7 min 27 s.
