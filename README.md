@@ -147,8 +147,9 @@ Each stage runs again only when the content of its inputs or settings changes. T
 Three switches in `flow/config.mk` are off in the flow of record and turn on a trial's changes:
 `CLOCK_CHANNELS=1` (a clock tree for each macro channel), `SRAM_HANG_BY_ARRIVAL=1` (SRAM clocks hung by
 arrival) and `GRT_LEGALIZE_FIRST=1` (legalizing the pre-route repair's buffers before the first global
-route), for example `make final CLOCK_CHANNELS=1 SRAM_HANG_BY_ARRIVAL=1 GRT_LEGALIZE_FIRST=1` into a build
-folder of its own (record "Channel clock trees for the routed skew").
+route), for example `make final CLOCK_CHANNELS=1 SRAM_HANG_BY_ARRIVAL=1 GRT_LEGALIZE_FIRST=1` in a copy of the
+repository with a build folder of its own, as the trials ran (record "Channel clock trees for the routed
+skew").
 
 The project's own checks cover what `signoff` does not:
 
