@@ -606,7 +606,8 @@ took each for a sink and hung it a level or two down (0.707 ns at the tree stage
 when the balance step met the trunk's ``dont_touch``.
 
 The channel trees remove the late tail on the placement estimate (raw spread 0.312 ns in ``ch6``), but
-every form made the first global route worse: the channels hold the bank muxes, and a tree of their own
+every form made the first global route worse, and ``ch7`` stopped in the global-route stage's first
+incremental route after repair (GRT-0232, congestion too high): the channels hold the bank muxes, and a tree of their own
 puts its buffers and wires where the read data leave the channel. The worst paths of ``ch4`` and ``ch6``
 are reads and BIST compares that leave or enter a channel through an ``a22oi_1`` or a ``buf_1`` whose
 routed wire grew to 296 to 412 fF (``tm_read[40]``, ``u_mbist_sample.miss[3]``, ``tm_read[0]``), where

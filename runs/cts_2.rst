@@ -67,7 +67,13 @@ before ``ch7`` were the same code written inline, each a step of the one before.
            1    0.334    2.114    1.539   10.092 ^ place28634/X (sg13g2_buf_1)    -> tm_read[0]
 
 - ``ch7``: ``ch6`` from the committed switches (``make final CLOCK_CHANNELS=1 SRAM_HANG_BY_ARRIVAL=1
-  GRT_LEGALIZE_FIRST=1``); its tree-stage database is the same file as ``ch6``'s, and so are its figures.
+  GRT_LEGALIZE_FIRST=1``); its tree-stage database is the same file as ``ch6``'s, and so are its figures up
+  to the first route. Repair on the global routes then buffered 313 nets (68 slew and 27 capacitance
+  violations, 303 long wires), and the incremental route after it stopped the stage, 45 minutes in::
+
+      [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+  ``signoff-10``'s global-route stage took 11 minutes and routed.
 - ``off-1``: the committed flow with the switches off, tree and global-route stages: ``5_cts.odb`` and
   ``6_grt.odb`` have the md5 sums of ``signoff-10``'s (``a3d31f43...``, ``3fa28e33...``), once before and
   once after the SRAM hang's two forms were made to share their procedures; ``ch7b`` did the same for the
@@ -78,6 +84,6 @@ Verdict
 
 The channel trees take the late tail away on the placement estimate, but they put a tree's buffers and
 wires into the channels that hold the bank muxes, and every form made the first global route worse than
-``signoff-10`` (-1.9 to -4.8 ns against -0.595 ns, total overflow 181 to 542 against 141). The
-switches stay off, and ``clock_tree_skew`` stays open in ``signoff/pending`` with this as its fourth
+``signoff-10`` (-1.9 to -4.8 ns against -0.595 ns, total overflow 181 to 542 against 141), and the one
+taken on through the stage (``ch7``) stopped there with too much congestion. The switches stay off, and ``clock_tree_skew`` stays open in ``signoff/pending`` with this as its fourth
 attempt.

@@ -76,8 +76,8 @@ checks, whose rows of `signoff/pending` stay open:
 - `clock_tree_skew`: sample-clock skew 0.686 ns against 0.6 ns, insertion 1.956 to 2.642 ns; the tree is
   balanced on the placement estimate, and the late tail is the channels between facing macro rows, fed
   round the macros' ends (run `arrivals-10`). A tree for each channel removed the tail on the placement
-  estimate but made the first global route worse (-1.924 ns against -0.595 ns, runs `ch4` to `ch7`), so
-  its switch stays off;
+  estimate but made the first global route worse (-1.924 ns against -0.595 ns, runs `ch4` to `ch7`), and
+  the global-route stage of `ch7` stopped with too much congestion (GRT-0232), so its switch stays off;
 - `clock_trunk_rule`: three Metal2 pin-access pieces of the sample trunk, 1.0 to 2.7 um long, at the
   default width (at most 17.5% of the derated current limit), which this OpenROAD release's router narrows
   near pins.
