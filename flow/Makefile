@@ -132,10 +132,13 @@ $(BUILD_DIR)/7_route.shift: $(BUILD_DIR)/7_route.odb flow/scripts/route_shift.tc
 
 # Minimum-area patches on the repaired block
 $(BUILD_DIR)/9_patch.stamp: $(BUILD_DIR)/8_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/8_eco.odb flow/scripts/patch.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py $(COMMON),PATCH_LAYERS)
+	$(call stamp,$(BUILD_DIR)/8_eco.odb flow/scripts/patch.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py flow/scripts/trunk_widen.py scripts/clock_trunk_current.py $(COMMON),PATCH_LAYERS TRUNK_WIDEN)
 
 $(BUILD_DIR)/9_patch.odb: $(BUILD_DIR)/9_patch.stamp
 	$(OPENROAD) flow/scripts/patch.tcl 2>&1 | tee $(LOGS)/9_patch.log
+	if [ "$(TRUNK_WIDEN)" = 1 ]; then \
+	  openroad -no_init -no_splash -python -exit flow/scripts/trunk_widen.py $@ 2>&1 | tee $(LOGS)/9_patch_trunk.log ; \
+	fi
 
 # Fill, final views and GDS
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/9_patch.odb $(BUILD_DIR)/7_route.shift FORCE

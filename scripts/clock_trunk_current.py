@@ -97,7 +97,21 @@ def pieces(net, dbu):
                 stub = rule is not None and length < 2 * rule.getWidth()
                 found.append({"layer": layer.getName(), "via": False,
                               "rule": "default" if narrow else TRUNK_RULE, "narrow": narrow and not stub,
-                              "size": width / dbu, "length": length / dbu, "at": centre})
+                              "size": width / dbu, "length": length / dbu, "at": centre,
+                              "box": (box.xMin(), box.yMin(), box.xMax(), box.yMax())})
+
+    # A narrow piece that lies wholly under a piece of the rule's width on
+    # the same layer (a widening patch) is drawn at that width
+    wide = [piece for piece in found if not piece["via"] and piece["rule"] == TRUNK_RULE]
+    for piece in found:
+        if piece["via"] or piece["rule"] == TRUNK_RULE:
+            continue
+        x0, y0, x1, y1 = piece["box"]
+        for cover in wide:
+            c0, d0, c1, d1 = cover["box"]
+            if cover["layer"] == piece["layer"] and c0 <= x0 and d0 <= y0 and c1 >= x1 and d1 >= y1:
+                piece.update(rule="covered", narrow=False, size=cover["size"])
+                break
     return found
 
 
