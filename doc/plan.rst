@@ -656,6 +656,14 @@ The tapering is fixed when the router is compiled in this release. It can be tur
 OpenROAD releases (``set_routing_disable_auto_taper``), and the trunk nets would then need nothing else.
 Those pieces carry at most 18% of their derated current limit at the default width.
 
+``TRUNK_WIDEN`` = 1 widens them after the patch stage: ``flow/scripts/trunk_widen.py`` lays a path of the
+rule's width with no end extension over each piece that the trunk check finds narrow, on the same layer
+and net, and the check reads a narrow piece that lies wholly under such a path as drawn at the rule's
+width. On a copy of ``signoff-10``'s repaired block (run ``tw-2``) the three Metal2 pieces of 1.0, 1.2 and
+2.7 um got such paths, the trunk check passed, and the sign-off run on that block passed with DRC clean
+(``SIGNOFF PASS``, 29 checks). The switch is on in the committed flow; ``signoff-10``, the clean build of
+record, ran without it.
+
 Routing
 ~~~~~~~
 

@@ -144,9 +144,9 @@ export ROUTE_DEFAULT_VIAS = Via1_YY_s Via2_YX_s Via3_XY_s Via4_YX_s
 # The router stops early once no violation is left
 export ROUTE_ITERATIONS = 20
 
-# Patches of the trunk rule's width over the trunk's narrow pin-access pieces
-# (1), or none (0, the flow of record)
-export TRUNK_WIDEN      = 0
+# Paths of the trunk rule's width over the trunk's narrow pin-access pieces
+# (1), or none (0, as in signoff-10); run tw-2 passed sign-off and DRC with it
+export TRUNK_WIDEN      = 1
 # Minimum-area patches after detailed routing: the layers searched for
 # islands of routing under the LEF's AREA (patch stage)
 export PATCH_LAYERS     = Metal2 Metal3 Metal4 Metal5

@@ -333,6 +333,8 @@ Records
   ``eco-7``, ``record-7``).
 * ``signoff_10.rst``: the clean build with the repair stage's gate moves, resizes and notch fills, and the
   release run (runs ``notch-1``, ``eco-8``, ``eco-9``, ``record-8``, ``signoff-10``, ``release-3``).
+* ``trunk_1.rst``: the trunk's pin-access pieces widened after the patch stage (runs ``tw-1``,
+  ``tw-2``).
 * ``cts_2.rst``: where the routed sample-clock skew comes from, and channel clock trees tried against it
   (runs ``arrivals-10``, ``ch1`` to ``ch7``, ``ch4p``, ``ch6p``, ``ch7b``, ``off-1``).
 
@@ -417,3 +419,9 @@ off, tree and global-route stages, the same databases as ``signoff-10``).
 
 ``ci-11`` is ``.ci/run`` on a clean clone of ``5dfbe7c`` with an empty home folder, beside the
 global-route stage of run ``ch7``: 8 passed, 0 failed, 7 min 27 s.
+
+Runs of this series, on a copy of ``signoff-10``'s build folder (record "Trunk pin-access pieces widened
+after the patch stage"): ``tw-1`` (the patch and final stages of ``eb24458`` with the widening as DEF
+RECTs, which the trunk check does not see; stopped) and ``tw-2`` (the same stages with paths, then a full
+``signoff run`` on that build: SIGNOFF PASS, 29 passed, DRC clean in 2,937 s; every own check but the
+clock tree's passes).

@@ -5,8 +5,9 @@
 # few Metal2 pieces of the trunk nets at the trunk buffers' pins stay at
 # 0.20 um (three in signoff-10). Each piece that the trunk check finds narrow
 # gets a path of the rule's width over its whole length, centred on it, on
-# the same layer and net, which changes no connection. The database is written back in place. Off in the flow of
-# record; the DRC decides whether the wider metal keeps its spacing.
+# the same layer and net, which changes no connection. The database is
+# written back in place. On a copy of signoff-10's repaired block (run tw-2)
+# the three pieces were widened and the sign-off run passed, DRC included.
 import os
 import sys
 

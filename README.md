@@ -26,7 +26,11 @@ whose two commits change only `signoff/pending` and `runs/signoff.csv`, which no
 sign-off command read those files of `57dbb46`. Commit `6c629f7` later added channel clock trees and two
 other changes to the tree and global-route stages behind switches that are off by default; with them off,
 both stages write the same databases as `signoff-10` (run `off-1`, record "Channel clock trees for the
-routed skew").
+routed skew"). The committed flow also widens the trunk's narrow pin-access pieces after the patch stage
+(`TRUNK_WIDEN`, on): run `tw-2`, `signoff-10`'s repaired block taken through that patch and final stage
+and a full sign-off run, ends in `SIGNOFF PASS` (29 passed, DRC clean) and passes every own check except
+the clock tree's (record "Trunk pin-access pieces widened after the patch stage"). A clean `make signoff`
+of the committed flow has not run yet.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -51,7 +55,7 @@ routed skew").
 | Clock slew | 150 ps | no pin over (`clocks` passes) | `signoff-10` | met |
 | Static IR drop at 1.25 times peak | 2% per rail | 0.311% VDD, 0.252% VSS | `signoff-10` | met |
 | Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 78.5% / 87.6% of it, no segment or via over; every other layer within 16% | `signoff-10` | met |
-| Clock-trunk current | same limit | at most 17.5% of it; three short Metal2 pin-access pieces at default width | `signoff-10` | open |
+| Clock-trunk current | same limit | at most 17.5% of it; three short Metal2 pin-access pieces at default width (`tw-2`, widened after the patch stage: every piece on the rule, at most 8.8%) | `signoff-10` (`tw-2`) | open in the build of record, met in `tw-2` |
 | CI time | 20 minutes | 7 min 27 s beside a global-route stage, 7 min 36 s idle | `ci-11`, `ci-10` | met |
 
 The own checks of `make signoff` on `signoff-10`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
@@ -80,7 +84,7 @@ checks, whose rows of `signoff/pending` stay open:
   the global-route stage of `ch7` stopped with too much congestion (GRT-0232), so its switch stays off;
 - `clock_trunk_rule`: three Metal2 pin-access pieces of the sample trunk, 1.0 to 2.7 um long, at the
   default width (at most 17.5% of the derated current limit), which this OpenROAD release's router narrows
-  near pins.
+  near pins. The flow committed after the release widens them (run `tw-2` passes).
 
 To build every view of the release from a clean checkout: `make signoff` (or `make final` then `make
 views`); the views land in `build/kamacite_ssw/views` and each is read back.
@@ -144,7 +148,8 @@ The flow stages run from the repository root and write to `build/kamacite_ssw/`:
 Each stage runs again only when the content of its inputs or settings changes. The thread count is fixed
 (`THREADS` and `ROUTE_THREADS` in `flow/config.mk`), so a run repeats exactly.
 
-Three switches in `flow/config.mk` are off in the flow of record and turn on a trial's changes:
+`TRUNK_WIDEN` (on) widens the sample trunk's narrow pin-access pieces after the patch stage. Three
+further switches in `flow/config.mk` are off and turn on a trial's changes:
 `CLOCK_CHANNELS=1` (a clock tree for each macro channel), `SRAM_HANG_BY_ARRIVAL=1` (SRAM clocks hung by
 arrival) and `GRT_LEGALIZE_FIRST=1` (legalizing the pre-route repair's buffers before the first global
 route), for example `make final CLOCK_CHANNELS=1 SRAM_HANG_BY_ARRIVAL=1 GRT_LEGALIZE_FIRST=1` in a copy of the
