@@ -12,7 +12,9 @@ The figures of the routed block are those of run ``signoff-5`` (commit ``2ab17fd
 named; the clocks, the supply, scan and BIST give the figures of ``signoff-10`` (commit ``660c1db``), the
 build of release 1.0. The sign-off command signs that build off (``SIGNOFF PASS``); the sample clock's
 skew and three short pieces of its trunk miss the project's own limits, as the README's section
-"Release 1.0" lists.
+"Release 1.0" lists. The flow committed since widens those pieces after the patch stage; on
+``signoff-10``'s repaired block (run ``tw-2``) the trunk then meets its rule and the sign-off run passes
+with DRC clean. The release's GDS does not have the widened pieces.
 
 Outline and layers
 ------------------
