@@ -425,3 +425,6 @@ after the patch stage"): ``tw-1`` (the patch and final stages of ``eb24458`` wit
 RECTs, which the trunk check does not see; stopped) and ``tw-2`` (the same stages with paths, then a full
 ``signoff run`` on that build: SIGNOFF PASS, 29 passed, DRC clean in 2,937 s; every own check but the
 clock tree's passes).
+
+``ci-12`` is ``.ci/run`` on a clean clone of ``9b97b6c`` with an empty home folder, on an otherwise idle
+machine: 8 passed, 0 failed, 6 min 47 s.

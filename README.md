@@ -56,7 +56,7 @@ of the committed flow has not run yet.
 | Static IR drop at 1.25 times peak | 2% per rail | 0.311% VDD, 0.252% VSS | `signoff-10` | met |
 | Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 78.5% / 87.6% of it, no segment or via over; every other layer within 16% | `signoff-10` | met |
 | Clock-trunk current | same limit | at most 17.5% of it; three short Metal2 pin-access pieces at default width (`tw-2`, widened after the patch stage: every piece on the rule, at most 8.8%) | `signoff-10` (`tw-2`) | open in the build of record, met in `tw-2` |
-| CI time | 20 minutes | 7 min 27 s beside a global-route stage, 7 min 36 s idle | `ci-11`, `ci-10` | met |
+| CI time | 20 minutes | 6 min 47 s idle, 7 min 27 s beside a global-route stage | `ci-12`, `ci-11` | met |
 
 The own checks of `make signoff` on `signoff-10`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
 memory BIST (both domains done after 28,235 and 2,575 cycles, no fail flag), stuck-bit BIST (the fault is
