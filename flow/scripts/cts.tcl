@@ -446,8 +446,14 @@ foreach root $clock_nets {
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set master [[$iterm getInst] getMaster]
-            # Dummy inverter loads count as neither; clock gates stay where they are
+            # The tree builder's dummy loads (clkload*, inverters and buffers with
+            # no output net) count as neither; clock gates stay where they are.
+            # Counting a dummy buffer as a tree load put the registers of about
+            # sixty leaf nets behind a buffer of their own, a stage after every
+            # other register (signoff-10: the latest 17 sample sinks, up to
+            # 0.33 ns after the median on the extracted block).
             if {[string match sg13g2_buf_* [$master getName]]} {
+                if {[[[$iterm getInst] findITerm X] getNet] eq "NULL"} continue
                 incr tree_loads
             } elseif {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
                 lappend sinks $iterm
@@ -637,6 +643,8 @@ if {$::env(SRAM_HANG_BY_ARRIVAL)} {
         set best_distance 0
         set fallback ""
         set fallback_distance 0
+        set beside ""
+        set beside_distance 0
         foreach net [clock_tree_nets [$block findNet $root]] {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} continue
@@ -656,7 +664,16 @@ if {$::env(SRAM_HANG_BY_ARRIVAL)} {
                 set fallback_net $net
                 set fallback_distance $distance
             }
-            set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+            # Next choice: the net that feeds the leaf buffer, which puts the
+            # SRAM's buffer beside the leaf buffer and its clock at about the
+            # leaf registers' arrival
+            set feed [[$leaf findITerm A] getNet]
+            if {[input_count $feed] < $::env(CTS_CLUSTER_SIZE) && ($beside eq "" || $distance < $beside_distance)} {
+                set beside $leaf
+                set beside_net $feed
+                set beside_distance $distance
+            }
+            set driver [$feed getFirstOutput]
             if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
             set parent [[[$driver getInst] findITerm A] getNet]
             if {[input_count $parent] >= $::env(CTS_CLUSTER_SIZE)} continue
@@ -666,7 +683,15 @@ if {$::env(SRAM_HANG_BY_ARRIVAL)} {
                 set best_distance $distance
             }
         }
-        # Where every parent is full, as on the small write tree with more
+        # Where every parent is full, the SRAM goes beside the nearest leaf
+        # buffer whose feeding net has room
+        if {$best eq "" && $beside ne ""} {
+            set best $beside
+            set best_parent $beside_net
+            set best_distance $beside_distance
+            puts "cts: [$inst getName] beside a leaf buffer, since no parent has room"
+        }
+        # Where that is full too, as on the small write tree with more
         # registers, the SRAM goes on a leaf net with room: its clock then
         # arrives one buffer after the leaf registers instead of before them.
         if {$best eq "" && $fallback ne ""} {
