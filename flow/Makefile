@@ -99,7 +99,7 @@ CORNER_LIBS := $(FAST_LIB) $(MACRO_FAST_LIBS) flow/scripts/corners.tcl
 
 # Clock trees and repair
 $(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_place.odb flow/scripts/cts.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS CLOCK_TRUNK_BUFFER CLOCK_TRUNK_TAPS CLOCK_CHANNELS CLOCK_CHANNEL_GAP CLOCK_CHANNEL_REPEAT CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN WRITE_CLOCK_DELAY_CELL WRITE_CLOCK_DELAY_CELLS CLOCK_BALANCE_CELL SCAN_CLOCK_BUFFER SCAN_OUT_BUFFER CTS_LEAF_BUFFER SRAM_HANG_BY_ARRIVAL SRAM_CLOCK_BUFFER SRAM_HANG_DISTANCE SRAM_CLOCK_LEAD REPAIR_UTILIZATION)
+	$(call stamp,$(BUILD_DIR)/4_place.odb flow/scripts/cts.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS CLOCK_TRUNK_BUFFER CLOCK_TRUNK_TAPS CLOCK_CHANNELS CLOCK_CHANNEL_GAP CLOCK_CHANNEL_REPEAT CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN WRITE_CLOCK_DELAY_CELL WRITE_CLOCK_DELAY_CELLS CLOCK_BALANCE_CELL SCAN_CLOCK_BUFFER SCAN_OUT_BUFFER CTS_LEAF_BUFFER SRAM_HANG_BY_ARRIVAL CLOCK_REAL_LOADS SRAM_CLOCK_BUFFER SRAM_HANG_DISTANCE SRAM_CLOCK_LEAD REPAIR_UTILIZATION)
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log

@@ -116,6 +116,11 @@ export CTS_LEAF_BUFFER  = sg13g2_buf_8
 # SRAM_CLOCK_LEAD ns ahead of the registers near it; 0 (the flow of record)
 # hangs it one level above the nearest leaf buffer
 export SRAM_HANG_BY_ARRIVAL = 0
+# CLOCK_REAL_LOADS = 1 counts only tree buffers that drive a net as tree loads
+# when registers on inner tree nets get a leaf buffer, and hangs an SRAM beside
+# the nearest leaf buffer where no parent has room; 0 (the flow of record)
+# counts the tree builder's dummy buffers too (run signoff-12, doc/plan.rst)
+export CLOCK_REAL_LOADS = 0
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_HANG_DISTANCE = 400
 export SRAM_CLOCK_LEAD  = 0.10

@@ -446,14 +446,15 @@ foreach root $clock_nets {
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set master [[$iterm getInst] getMaster]
-            # The tree builder's dummy loads (clkload*, inverters and buffers with
-            # no output net) count as neither; clock gates stay where they are.
-            # Counting a dummy buffer as a tree load put the registers of about
-            # sixty leaf nets behind a buffer of their own, a stage after every
-            # other register (signoff-10: the latest 17 sample sinks, up to
-            # 0.33 ns after the median on the extracted block).
+            # Dummy inverter loads count as neither; clock gates stay where they are.
+            # The tree builder's dummy buffers (clkload*, no output net) count as
+            # tree loads in the flow of record, which puts the registers of 66
+            # leaf nets behind a buffer of their own, a stage after every other
+            # register (signoff-10: the latest 17 sample sinks, up to 0.33 ns
+            # after the median on the extracted block). CLOCK_REAL_LOADS = 1
+            # counts them as neither (trial signoff-12, doc/plan.rst).
             if {[string match sg13g2_buf_* [$master getName]]} {
-                if {[[[$iterm getInst] findITerm X] getNet] eq "NULL"} continue
+                if {$::env(CLOCK_REAL_LOADS) && [[[$iterm getInst] findITerm X] getNet] eq "NULL"} continue
                 incr tree_loads
             } elseif {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
                 lappend sinks $iterm
@@ -664,11 +665,12 @@ if {$::env(SRAM_HANG_BY_ARRIVAL)} {
                 set fallback_net $net
                 set fallback_distance $distance
             }
-            # Next choice: the net that feeds the leaf buffer, which puts the
-            # SRAM's buffer beside the leaf buffer and its clock at about the
-            # leaf registers' arrival
+            # Next choice (CLOCK_REAL_LOADS = 1): the net that feeds the leaf
+            # buffer, which puts the SRAM's buffer beside the leaf buffer and
+            # its clock at about the leaf registers' arrival
             set feed [[$leaf findITerm A] getNet]
-            if {[input_count $feed] < $::env(CTS_CLUSTER_SIZE) && ($beside eq "" || $distance < $beside_distance)} {
+            if {$::env(CLOCK_REAL_LOADS) && [input_count $feed] < $::env(CTS_CLUSTER_SIZE) &&
+                ($beside eq "" || $distance < $beside_distance)} {
                 set beside $leaf
                 set beside_net $feed
                 set beside_distance $distance

@@ -213,6 +213,63 @@ proc place_weak_drivers {margin slew} {
     }
 }
 
+# Size up SRAM pin buffers on the failing setup paths
+# Each SRAM output drives a buffer of its own just outside the macro's
+# keep-out (placement stage), fixed and kept from repair so that nothing moves
+# it or comes between pin and buffer; the resizer therefore cannot size it.
+# In the clean build of commit c75f2a3 the three reads that failed sign-off
+# each left their macro through such a sg13g2_buf_4 driving 124 to 439 fF of
+# wire to the bank mux (tm_read[13]: 0.684 ns of slew, 0.466 ns in the
+# buffer and 0.849 ns in the a22oi_1 behind it, -0.242 ns). Each pin buffer
+# on a path under the setup margin whose output slew is over the given
+# figure takes the next size of its family (buf_4, buf_8, buf_16), one step
+# a round, so that the next round's extraction judges the step. It is left
+# free for the legalization of the round and fixed again after it.
+proc size_pin_buffers {margin slew} {
+    set block [ord::get_db_block]
+    set done [dict create]
+    foreach path [failing_paths $margin 16] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $slew} {
+                continue
+            }
+            set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [dict exists $done [$inst getName]] || ![$inst isDoNotTouch]} {
+                continue
+            }
+            set input [[$inst findITerm A] getNet]
+            if {$input eq "NULL" || [$input getFirstOutput] eq "NULL" ||
+                ![[[[$input getFirstOutput] getInst] getMaster] isBlock]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(sg13g2_buf)_(\d+)$} $master -> family drive]} {
+                continue
+            }
+            set next [dict get {1 2 2 4 4 8 8 16 16 {}} $drive]
+            if {$next eq ""} {
+                puts "eco: pin buffer [$inst getName] already $master"
+                continue
+            }
+            dict set done [$inst getName] 1
+            set before [get_property $pin slew_max]
+            # The database refuses a new master for a kept instance (ODB-0368)
+            $inst setDoNotTouch 0
+            if {![$inst swapMaster [[ord::get_db] findMaster ${family}_$next]]} {
+                error "eco: [$inst getName] could not take ${family}_$next"
+            }
+            $inst setDoNotTouch 1
+            $inst setPlacementStatus PLACED
+            lappend ::eco_pin_buffers $inst
+            puts [format "eco: pin buffer %s from %s to %s_%s (slew %.3f ns) on the path to %s" \
+                [$inst getName] $master $family $next $before \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    puts "eco: [dict size $done] SRAM pin buffers sized up"
+}
+
 # An output pin's max_capacitance in the slow library, in pF
 # OpenSTA has no Tcl query for a library pin's limit, so the file is read
 # once. A pin with no limit of its own takes the library's default.
@@ -425,6 +482,10 @@ proc eco_round {round} {
     resize_cap_violators $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)
     place_weak_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_MOVE_SLEW)
+    set ::eco_pin_buffers {}
+    if {$::env(ECO_PIN_SIZING)} {
+        size_pin_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_PIN_SLEW)
+    }
     # After setup repair: the driver's net keeps its extracted wire until the
     # block is routed again, so timed at once the buffer only adds its delay.
     buffer_slow_outputs $::env(ECO_SETUP_MARGIN) $::env(ECO_PATH_SLEW) $::env(ECO_PATH_BUFFER)
@@ -447,6 +508,9 @@ proc eco_round {round} {
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $::eco_pin_buffers {
+        $inst setPlacementStatus FIRM
     }
     check_placement
     connect_supplies
