@@ -9,12 +9,11 @@ registers are specified in the interface specification, and this note gives what
 around the block and how you bring it up and test it.
 
 The figures of the routed block are those of run ``signoff-5`` (commit ``2ab17fd``) unless another run is
-named; the clocks, the supply, scan and BIST give the figures of ``signoff-10`` (commit ``660c1db``), the
-build of release 1.0. The sign-off command signs that build off (``SIGNOFF PASS``); the sample clock's
-skew and three short pieces of its trunk miss the project's own limits, as the README's section
-"Release 1.0" lists. The flow committed since widens those pieces after the patch stage; on
-``signoff-10``'s repaired block (run ``tw-2``) the trunk then meets its rule and the sign-off run passes
-with DRC clean. The release's GDS does not have the widened pieces.
+named; the clocks, the supply, scan and BIST give the figures of ``signoff-10`` (commit ``660c1db``, release
+1.0), which the clean build ``signoff-11`` (commit ``acd301d``, release 1.1) reproduces up to the repair
+stage file for file. Release 1.1 adds the trunk's three widened pin-access pieces after the patch stage,
+so that the trunk meets its rule. The sign-off command signs both builds off (``SIGNOFF PASS``); the sample
+clock's skew misses the project's own limit, as the README's section "Release 1.1" lists.
 
 Outline and layers
 ------------------

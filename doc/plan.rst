@@ -611,9 +611,20 @@ incremental route after repair (GRT-0232, congestion too high): the channels hol
 puts its buffers and wires where the read data leave the channel. The worst paths of ``ch4`` and ``ch6``
 are reads and BIST compares that leave or enter a channel through an ``a22oi_1`` or a ``buf_1`` whose
 routed wire grew to 296 to 412 fF (``tm_read[40]``, ``u_mbist_sample.miss[3]``, ``tm_read[0]``), where
-``signoff-10`` met after its repair stage. The switches therefore stay off. What is left to try is a
-repair of the tree on the global routes, which moves the late channel leaves one level up where the
-parent has room, without new buffers in the channels.
+``signoff-10`` met after its repair stage. The switches therefore stay off.
+
+The latest sinks themselves are not channel leaves but registers one stage late: the 17 sinks after
+7.20 ns in ``arrivals-10`` all sit behind the leaf buffer that the tree stage gives registers on inner tree
+nets, on leaf nets whose only other load is one of the tree builder's dummy loads (a buffer that drives
+nothing), which the step counts as a tree load (281 registers on 84 nets). A fifth attempt
+(``CLOCK_REAL_LOADS`` = 1) leaves the dummy loads out, which leaves 20 registers on 18 nets behind such
+buffers, and hangs an SRAM whose nearest leaf's grandparent net is full beside that leaf buffer. Its clean
+build, ``signoff-12``, meets the skew: 0.573 ns, insertion 1.956 to 2.529 ns, and the write clock 0.231 ns.
+It fails sign-off setup by 0.242 ns on three TM reads, each through its fixed ``sg13g2_buf_4`` pin buffer
+driving 124 to 439 fF to the bank mux, which the late capture clock had covered, and two trunk pieces that
+the patch stage widened come too close to another net's wire. The switch is off; record "The tree
+builder's dummy loads and the SRAM clock choice, tried again" gives the figures and what is left: larger
+pin buffers on the TM reads and a trunk widening that keeps its spacing.
 
 
 The write clock tree is local to the east band. In shift mode ``scan_clk`` runs down both trees, and every
@@ -661,8 +672,11 @@ rule's width with no end extension over each piece that the trunk check finds na
 and net, and the check reads a narrow piece that lies wholly under such a path as drawn at the rule's
 width. On a copy of ``signoff-10``'s repaired block (run ``tw-2``) the three Metal2 pieces of 1.0, 1.2 and
 2.7 um got such paths, the trunk check passed, and the sign-off run on that block passed with DRC clean
-(``SIGNOFF PASS``, 29 checks). The switch is on in the committed flow; ``signoff-10``, the clean build of
-record, ran without it.
+(``SIGNOFF PASS``, 29 checks). The switch is on in the committed flow, and the clean build
+``signoff-11`` ran with it: the same three pieces widened, the trunk check passes, and sign-off passes with
+routing and DRC clean. The script does not look at other nets' wires beside a piece: in ``signoff-12``,
+whose route differs, two of its six pieces came within the wide rule's spacing of another net (three M2.b
+and one M2.e), so a spacing test is owed before the script can serve another route.
 
 Routing
 ~~~~~~~

@@ -297,6 +297,25 @@ run that decided something follows the table.
      - 141 at the first route; 0 router violations
      - clean
      - 1.398 (sign-off)
+   * - ``signoff-11``
+     - ``acd301d`` (clean)
+     - Repair stage, patch with the trunk widened, GDS, full sign-off, own checks, views; release run
+       ``release-4``
+     - +0.013 / met (sign-off)
+     - 0
+     - met in both modes
+     - 141 at the first route; 0 router violations
+     - clean
+     - 1.398 (sign-off)
+   * - ``signoff-12``
+     - ``c75f2a3`` (clean)
+     - Repair stage, patch, GDS, full sign-off, own checks
+     - -0.242 / met (sign-off)
+     - -0.405
+     - met in both modes
+     - 143 at the first route; 0 router violations
+     - 3 M2.b, 1 M2.e
+     - 1.395 (sign-off)
 
 Records
 -------
@@ -337,6 +356,10 @@ Records
   ``tw-2``).
 * ``cts_2.rst``: where the routed sample-clock skew comes from, and channel clock trees tried against it
   (runs ``arrivals-10``, ``ch1`` to ``ch7``, ``ch4p``, ``ch6p``, ``ch7b``, ``off-1``).
+* ``signoff_11.rst``: the clean build of the flow with the trunk widened (runs ``signoff-11``,
+  ``record-11``, ``release-4``).
+* ``cts_3.rst``: the tree builder's dummy loads and the SRAM clock choice, tried again (runs ``sk1`` to
+  ``sk3``, ``signoff-12``, ``pb-1``, ``off-2``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
@@ -428,3 +451,12 @@ clock tree's passes).
 
 ``ci-12`` is ``.ci/run`` on a clean clone of ``9b97b6c`` with an empty home folder, on an otherwise idle
 machine: 8 passed, 0 failed, 6 min 47 s.
+
+Runs of this series: ``signoff-11`` (a clean clone of ``acd301d``), ``record-11`` (``signoff run --only
+slack --record`` on its build, which renewed the setup and hold figures of ``runs/signoff.csv``) and
+``release-4`` (``signoff run --release`` on its build), record "Clean build of the committed flow with the
+trunk widened"; ``sk1`` to ``sk3`` (tree and global-route stages on copies of ``signoff-10``'s placement),
+``signoff-12`` (a clean clone of ``c75f2a3``), ``pb-1`` (repair, patch and final stages with
+``ECO_PIN_SIZING`` = 1 on a copy of ``signoff-12``'s stages 1 to 7, then ``signoff run --only slack``) and
+``off-2`` (the tree and repair stages of the committed flow with the switches off, on copies of
+``signoff-11``'s stages), record "The tree builder's dummy loads and the SRAM clock choice, tried again".

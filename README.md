@@ -27,10 +27,14 @@ sign-off command read those files of `57dbb46`. Commit `6c629f7` later added cha
 other changes to the tree and global-route stages behind switches that are off by default; with them off,
 both stages write the same databases as `signoff-10` (run `off-1`, record "Channel clock trees for the
 routed skew"). The committed flow also widens the trunk's narrow pin-access pieces after the patch stage
-(`TRUNK_WIDEN`, on): run `tw-2`, `signoff-10`'s repaired block taken through that patch and final stage
-and a full sign-off run, ends in `SIGNOFF PASS` (29 passed, DRC clean) and passes every own check except
-the clock tree's (record "Trunk pin-access pieces widened after the patch stage"). A clean `make signoff`
-of the committed flow has not run yet.
+(`TRUNK_WIDEN`, on). `signoff-11`, a clean clone of commit `acd301d` taken through one `make signoff`, is
+the clean build of that flow (record "Clean build of the committed flow with the trunk widened",
+`runs/signoff_11.rst`): its databases up to the repair stage are the same files as `signoff-10`'s, and it
+ends in `SIGNOFF PASS` (29 passed, DRC clean) with every own check passing except the sample clock's skew.
+Commit `c75f2a3` then tried a fifth fix of that skew; its clean build `signoff-12` met the skew but failed
+sign-off, and the change sits behind the switch `CLOCK_REAL_LOADS`, off (record "The tree builder's dummy
+loads and the SRAM clock choice, tried again", `runs/cts_3.rst`). With it off the tree stage writes the same
+database as `signoff-11` (run `off-2`).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -46,45 +50,46 @@ of the committed flow has not run yet.
 | Router violations | none | 0 after the route and after each repair round | `signoff-10` | met |
 | Antenna ratio | 200 | none over (`antenna` passes) | `signoff-10` | met |
 | LVS | clean | clean | `signoff-10` | met |
-| Setup and hold after routing, both modes, every corner | no violation | `func` setup +0.013 ns (`signoff-9`: -0.155 ns on 1 endpoint); every hold check met (+0.111 ns) | `signoff-10` | met |
+| Setup and hold after routing, both modes, every corner | no violation | `func` setup +0.013 ns (`signoff-9`: -0.155 ns on 1 endpoint); every hold check met (+0.111 ns) | `signoff-10`, `signoff-11` | met |
 | Slew and capacitance | Liberty limits | no pin over (`signoff-9`: two capacitance misses, 318.2 and 309.5 fF against 300 fF) | `signoff-10` | met |
 | Sign-off routing check | clean | clean | `signoff-10` | met |
 | DRC | clean | clean (`signoff-9`: 1 M2.b); density not checked | `signoff-10` | met |
 | Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.642 / 2.058 ns (extracted) | `signoff-10` | met |
-| Skew per domain, SRAM clock pins included | 0.6 ns | 0.686 / 0.354 ns (extracted) | `signoff-10` | open |
+| Skew per domain, SRAM clock pins included | 0.6 ns | 0.686 / 0.354 ns (extracted); 0.573 / 0.231 ns with `CLOCK_REAL_LOADS` = 1, whose build fails sign-off setup by 0.242 ns | `signoff-11`; `signoff-12` | open |
 | Clock slew | 150 ps | no pin over (`clocks` passes) | `signoff-10` | met |
 | Static IR drop at 1.25 times peak | 2% per rail | 0.311% VDD, 0.252% VSS | `signoff-10` | met |
 | Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 78.5% / 87.6% of it, no segment or via over; every other layer within 16% | `signoff-10` | met |
-| Clock-trunk current | same limit | at most 17.5% of it; three short Metal2 pin-access pieces at default width (`tw-2`, widened after the patch stage: every piece on the rule, at most 8.8%) | `signoff-10` (`tw-2`) | open in the build of record, met in `tw-2` |
+| Clock-trunk current | same limit | every piece on the trunk rule, three Metal2 pin-access pieces widened after the patch stage; at most 8.8% of the limit (`signoff-10` without the widening: three pieces at default width) | `signoff-11` | met |
 | CI time | 20 minutes | 6 min 47 s idle, 7 min 27 s beside a global-route stage | `ci-12`, `ci-11` | met |
 
-The own checks of `make signoff` on `signoff-10`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
+The own checks of `make signoff` on `signoff-11`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
 memory BIST (both domains done after 28,235 and 2,575 cycles, no fail flag), stuck-bit BIST (the fault is
-flagged after 23,517 cycles), reset X-state and power-grid checks pass on the final netlist and database;
-the clock-tree and clock-trunk checks fail with the figures above. Every hand-off view was built and read
+flagged after 23,517 cycles), reset X-state, power-grid and clock-trunk checks pass on the final netlist and
+database; the clock-tree check fails on the sample clock's skew. Every hand-off view was built and read
 back.
 
-The block is signed off by the sign-off command: `signoff-10` ends in `SIGNOFF PASS` (29 checks passed;
-lock, frozen, rebuilt, levels and faults not applicable), and so does the release run on it. Two of the
-project's own checks fail, the sample clock's skew and the trunk's rule on three short pieces; they are
-open rows of `signoff/pending`, and `make signoff` fails on them.
+The block is signed off by the sign-off command: `signoff-10` and `signoff-11` end in `SIGNOFF PASS` (29
+checks passed; lock, frozen, rebuilt, levels and faults not applicable), and so does the release run on
+`signoff-10`. One of the project's own checks fails on `signoff-11`, the sample clock's skew; it is the
+open row of `signoff/pending`, and `make signoff` fails on it.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the build of `signoff-10`: commit `660c1db` for every flow stage, `57dbb46` for the pending
-rows and figures file that the sign-off command read. The release run, `signoff run
-signoff/kamacite_ssw.toml --release` on that build (run `release-3`), ends in `SIGNOFF PASS kamacite_ssw:
-29 passed`. The block is signed off by the sign-off command; it does not meet two of the project's own
-checks, whose rows of `signoff/pending` stay open:
+Release 1.1 is the build of `signoff-11`: commit `acd301d` for every flow stage, with the pending rows and
+figures file of the commit that records it, which no flow stage reads. The release run, `signoff run
+signoff/kamacite_ssw.toml --release` on that build (run `release-4`), ends in `SIGNOFF PASS kamacite_ssw:
+29 passed`. The block is signed off by the sign-off command; it does not meet one of the project's own
+checks, whose row of `signoff/pending` stays open:
 
-- `clock_tree_skew`: sample-clock skew 0.686 ns against 0.6 ns, insertion 1.956 to 2.642 ns; the tree is
-  balanced on the placement estimate, and the late tail is the channels between facing macro rows, fed
-  round the macros' ends (run `arrivals-10`). A tree for each channel removed the tail on the placement
-  estimate but made the first global route worse (-1.924 ns against -0.595 ns, runs `ch4` to `ch7`), and
-  the global-route stage of `ch7` stopped with too much congestion (GRT-0232), so its switch stays off;
-- `clock_trunk_rule`: three Metal2 pin-access pieces of the sample trunk, 1.0 to 2.7 um long, at the
-  default width (at most 17.5% of the derated current limit), which this OpenROAD release's router narrows
-  near pins. The flow committed after the release widens them (run `tw-2` passes).
+- `clock_tree_skew`: sample-clock skew 0.686 ns against 0.6 ns, insertion 1.955 to 2.641 ns. The late end
+  is registers put a stage late behind leaf buffers, since the tree stage counts the tree builder's dummy
+  loads as tree loads, and the channels between facing macro rows fed round the macros' ends (run
+  `arrivals-10`). Five attempts are listed in the row; the last, `CLOCK_REAL_LOADS` = 1, met the skew
+  (0.573 ns, `signoff-12`) but failed three TM reads by up to 0.242 ns and two widened trunk pieces'
+  spacing, so it is off.
+
+Release 1.0 was the build of `signoff-10` (commit `660c1db`, release run `release-3`, `SIGNOFF PASS`); it
+also missed the trunk rule on three short Metal2 pieces, which release 1.1 widens after the patch stage.
 
 To build every view of the release from a clean checkout: `make signoff` (or `make final` then `make
 views`); the views land in `build/kamacite_ssw/views` and each is read back.
@@ -148,8 +153,11 @@ The flow stages run from the repository root and write to `build/kamacite_ssw/`:
 Each stage runs again only when the content of its inputs or settings changes. The thread count is fixed
 (`THREADS` and `ROUTE_THREADS` in `flow/config.mk`), so a run repeats exactly.
 
-`TRUNK_WIDEN` (on) widens the sample trunk's narrow pin-access pieces after the patch stage. Three
-further switches in `flow/config.mk` are off and turn on a trial's changes:
+`TRUNK_WIDEN` (on) widens the sample trunk's narrow pin-access pieces after the patch stage. Two
+switches are off and turn on the changes of `signoff-12` and `pb-1`: `CLOCK_REAL_LOADS=1` in
+`flow/config.mk` (the tree builder's dummy loads no longer count as tree loads, SRAMs hang beside a leaf
+buffer) and `ECO_PIN_SIZING=1` in `flow/eco.mk` (SRAM pin buffers on failing reads sized up in the repair
+stage). Three further switches in `flow/config.mk` are off and turn on a trial's changes:
 `CLOCK_CHANNELS=1` (a clock tree for each macro channel), `SRAM_HANG_BY_ARRIVAL=1` (SRAM clocks hung by
 arrival) and `GRT_LEGALIZE_FIRST=1` (legalizing the pre-route repair's buffers before the first global
 route), for example `make final CLOCK_CHANNELS=1 SRAM_HANG_BY_ARRIVAL=1 GRT_LEGALIZE_FIRST=1` in a copy of the
@@ -200,7 +208,7 @@ it stays the same whatever synthesis gives.
 ## Open items
 
 Every miss stands in `signoff/pending`, one row each with its figure and cause, those of the project's own
-scripts under keys without a colon, and the section "Release 1.0" above lists them. Beyond them:
+scripts under keys without a colon, and the section "Release 1.1" above lists them. Beyond them:
 
 - The repair stage's incremental global route writes its congestion report under a garbled file name in
   the working folder (an OpenROAD fault, seen in `signoff-8` and `signoff-10`, two files; `signoff-9` left none). The files are not committed.
@@ -221,10 +229,13 @@ scripts under keys without a colon, and the section "Release 1.0" above lists th
 - The patch stage does not check antennas after it adds metal. In `signoff-6` one net that had five
   patches broke the antenna rule (ratio 257.89 against 200); whether the patches caused it was not traced.
 - The clock-tree step that gives registers on inner tree nets a sink buffer counts the tree builder's
-  dummy loads as tree loads, so that 261 registers of `signoff-7` sit a buffer late. The fix (commit
-  `6c1ca2b`, run `signoff-6`) lowered the skew to 0.655 ns but moved seven SRAM clocks onto leaf nets and
-  made the reads worse, and it is reverted; the SRAM clock choice that should go with it stopped global
-  route with congestion (run `grt-14`).
+  dummy loads as tree loads, so that 261 registers sit a buffer late, the latest sample sinks (`signoff-7`
+  to `signoff-11`). The fix with each SRAM hung beside its leaf buffer (`CLOCK_REAL_LOADS` = 1) meets the
+  skew (0.573 ns in `signoff-12`) but fails three TM reads by up to 0.242 ns, whose fixed pin buffers drive
+  up to 439 fF; the repair stage's pin-buffer sizing (`ECO_PIN_SIZING`, trial `pb-1`) did not reach the
+  worst one. It stays off (record "The tree builder's dummy loads and the SRAM clock choice, tried again").
+- `flow/scripts/trunk_widen.py` does not check the spacing of its paths to other nets' wires. Its three
+  paths in `signoff-11` had room; in `signoff-12` two of six did not (three M2.b, one M2.e).
 
 - In the flow of record the pre-route repair's buffers are not legalized before the first global route.
   In trial `ch4` hold buffers of the measurement SRAMs' inputs stood on the sine macro there, and their
