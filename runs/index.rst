@@ -460,3 +460,6 @@ trunk widened"; ``sk1`` to ``sk3`` (tree and global-route stages on copies of ``
 ``ECO_PIN_SIZING`` = 1 on a copy of ``signoff-12``'s stages 1 to 7, then ``signoff run --only slack``) and
 ``off-2`` (the tree and repair stages of the committed flow with the switches off, on copies of
 ``signoff-11``'s stages), record "The tree builder's dummy loads and the SRAM clock choice, tried again".
+
+``ci-13`` is ``.ci/run`` on a clean clone of ``ee1265a`` with an empty home folder, on an otherwise idle
+machine: 8 passed, 0 failed, 7 min 43 s.
