@@ -9,7 +9,8 @@ export ECO_PATH_SLEW    = 0.6
 export ECO_PATH_BUFFER  = sg13g2_buf_4
 # ECO_PIN_SIZING = 1: SRAM pin buffers on failing setup paths whose output is
 # slower than ECO_PIN_SLEW (ns) take the next size of their family, one step a
-# round. Off in the flow of record (trial pb-1 on signoff-12's route).
+# round, ahead of the round's repairs. Off in the flow of record (trials pb-1
+# and pb-2 on signoff-12's route).
 export ECO_PIN_SIZING   = 0
 export ECO_PIN_SLEW     = 0.15
 # Single-load cells on failing setup paths whose output is slower than this

@@ -4,7 +4,7 @@ The tree builder's dummy loads and the SRAM clock choice, tried again
 The sample clock's skew was the last own check open after ``signoff-11`` (0.686 ns against 0.6 ns). This
 record finds the cause of its late end in ``signoff-10``'s extracted arrivals, tries the fix on the
 committed flow (runs ``sk1`` to ``sk3``, then the clean build ``signoff-12``), and tries one repair of the
-reads that the fix made worse (``pb-1``). Every run used ``THREADS`` 4 and ``ROUTE_THREADS`` 12.
+reads that the fix made worse (``pb-1``, ``pb-2``). Every run used ``THREADS`` 4 and ``ROUTE_THREADS`` 12.
 
 Cause
 -----
@@ -141,8 +141,8 @@ things fail that ``signoff-11`` met:
   ``net32041`` at 1564.80, 130.20 um; the router's own check after the repair stage reported no
   violation, and which stage drew the wire was not traced.
 
-Pin buffers sized on the routed block: ``pb-1``
------------------------------------------------
+Pin buffers sized on the routed block: ``pb-1`` and ``pb-2``
+------------------------------------------------------------
 
 ``ECO_PIN_SIZING`` = 1 (``flow/scripts/eco.tcl``, ``size_pin_buffers``): in each round of the repair stage
 an SRAM pin buffer on a path under the setup margin whose output slew is over ``ECO_PIN_SLEW`` (0.15 ns)
@@ -171,6 +171,27 @@ The two sized buffers drive their wires at 0.124 and 0.115 ns of slew, and their
 -0.234 ns (427.99 fF on the unsized ``sg13g2_buf_4``, 0.662 ns of slew). No other sign-off check ran on
 ``pb-1``.
 
+``pb-2`` is the same with the step moved ahead of the round's repairs, while every net still has its
+extracted wire (the committed form), with ``CLOCK_REAL_LOADS`` = 1 given on make's command line: the tree
+stage ran again, since the switch joined its settings, and wrote ``signoff-12``'s database (md5
+``25066989...``). The first round sized five pin buffers to ``sg13g2_buf_8``, the worst among them::
+
+    eco: pin buffer sram_out_2856881 from sg13g2_buf_4 to sg13g2_buf_8 (slew 0.642 ns) on the path to ...tm_read[13]
+    eco: 5 SRAM pin buffers sized up
+    extracted: round 2 clk_sample setup slow wns -0.166 ns tns -0.653 ns, 5 of 19770 endpoints failing
+    extracted: eco clk_sample setup slow wns -0.167 ns tns -0.580 ns, 4 of 19770 endpoints failing
+
+``signoff run --only slack`` on its final block::
+
+    fail setup/func/slow_1p08V_125C: -0.10918 ns (at least 0), ... A_DOUT[41] to ...tm_read[41]$_DFF_P_/D;
+         1 of 20316 endpoints miss, by 0.1092 ns in all
+
+``tm_read[13]`` and ``tm_read[30]`` now meet. On ``tm_read[41]`` the sized buffer drives 160 fF at
+0.146 ns, but the macro pin's own net grew to 32.4 fF (5.9 fF before), since legalization set the wider
+buffer down away from the pin, and the macro's clock-to-output grew from 5.563 to 5.626 ns; the rest of
+that path was not traced. Hold +0.130 ns. No other sign-off check ran on ``pb-2``, and its trunk pieces
+are ``signoff-12``'s, so its routing and DRC would fail as there.
+
 Verdict
 -------
 
@@ -180,6 +201,6 @@ the trunk widening's spacing, where the flow of record passes. ``CLOCK_REAL_LOAD
 ``ECO_PIN_SIZING`` are therefore off in the committed flow, whose tree stage writes the same database as
 ``signoff-11`` with them off (run ``off-2``: ``5_cts.odb`` md5 ``a3d31f43...``), and whose repair stage, run on ``signoff-11``'s route
 stage with ``ECO_PIN_SIZING`` off, writes the same ``8_eco.odb`` (``b5c93c12...``). What is left to
-close the skew this way: the pin buffers of the TM reads sized before the round's repair (or a larger
-``SRAM_PIN_BUFFER`` at the placement stage), and a trunk widening that keeps the wide rule's spacing to
-other nets' wires.
+close the skew this way: the last TM read (``pb-2``: -0.109 ns, one endpoint), with the sized pin buffer
+kept at its pin or a larger ``SRAM_PIN_BUFFER`` placed there from the start, and a trunk widening that
+keeps the wide rule's spacing to other nets' wires; then a clean build with both switches on.

@@ -359,7 +359,7 @@ Records
 * ``signoff_11.rst``: the clean build of the flow with the trunk widened (runs ``signoff-11``,
   ``record-11``, ``release-4``).
 * ``cts_3.rst``: the tree builder's dummy loads and the SRAM clock choice, tried again (runs ``sk1`` to
-  ``sk3``, ``signoff-12``, ``pb-1``, ``off-2``).
+  ``sk3``, ``signoff-12``, ``pb-1``, ``pb-2``, ``off-2``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
@@ -457,7 +457,8 @@ slack --record`` on its build, which renewed the setup and hold figures of ``run
 ``release-4`` (``signoff run --release`` on its build), record "Clean build of the committed flow with the
 trunk widened"; ``sk1`` to ``sk3`` (tree and global-route stages on copies of ``signoff-10``'s placement),
 ``signoff-12`` (a clean clone of ``c75f2a3``), ``pb-1`` (repair, patch and final stages with
-``ECO_PIN_SIZING`` = 1 on a copy of ``signoff-12``'s stages 1 to 7, then ``signoff run --only slack``) and
+``ECO_PIN_SIZING`` = 1 on a copy of ``signoff-12``'s stages 1 to 7, then ``signoff run --only slack``),
+``pb-2`` (the same with the sizing ahead of the round's repairs, as committed after it) and
 ``off-2`` (the tree and repair stages of the committed flow with the switches off, on copies of
 ``signoff-11``'s stages), record "The tree builder's dummy loads and the SRAM clock choice, tried again".
 

@@ -470,6 +470,11 @@ proc eco_round {round} {
     # Nets that the repair changes lose their extracted parasitics and are timed
     # without wires (EST-0027) until the block is extracted again at the end.
     global_route -start_incremental
+    # Pin buffers first, while every net still has its extracted wire
+    set ::eco_pin_buffers {}
+    if {$::env(ECO_PIN_SIZING)} {
+        size_pin_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_PIN_SLEW)
+    }
     buffer_sram_inputs $::env(ECO_PATH_BUFFER)
     # A new buffer's net has no wire until the round is routed, so the
     # resizer sizes it for no load: in the clean build of commit df095fe a
@@ -482,10 +487,6 @@ proc eco_round {round} {
     resize_cap_violators $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)
     place_weak_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_MOVE_SLEW)
-    set ::eco_pin_buffers {}
-    if {$::env(ECO_PIN_SIZING)} {
-        size_pin_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_PIN_SLEW)
-    }
     # After setup repair: the driver's net keeps its extracted wire until the
     # block is routed again, so timed at once the buffer only adds its delay.
     buffer_slow_outputs $::env(ECO_SETUP_MARGIN) $::env(ECO_PATH_SLEW) $::env(ECO_PATH_BUFFER)

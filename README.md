@@ -232,8 +232,8 @@ scripts under keys without a colon, and the section "Release 1.1" above lists th
   dummy loads as tree loads, so that 261 registers sit a buffer late, the latest sample sinks (`signoff-7`
   to `signoff-11`). The fix with each SRAM hung beside its leaf buffer (`CLOCK_REAL_LOADS` = 1) meets the
   skew (0.573 ns in `signoff-12`) but fails three TM reads by up to 0.242 ns, whose fixed pin buffers drive
-  up to 439 fF; the repair stage's pin-buffer sizing (`ECO_PIN_SIZING`, trial `pb-1`) did not reach the
-  worst one. It stays off (record "The tree builder's dummy loads and the SRAM clock choice, tried again").
+  up to 439 fF; the repair stage's pin-buffer sizing (`ECO_PIN_SIZING`) left one read at -0.109 ns
+  (trial `pb-2`). It stays off (record "The tree builder's dummy loads and the SRAM clock choice, tried again").
 - `flow/scripts/trunk_widen.py` does not check the spacing of its paths to other nets' wires. Its three
   paths in `signoff-11` had room; in `signoff-12` two of six did not (three M2.b, one M2.e).
 
