@@ -200,7 +200,9 @@ The dummy-load fix with the SRAM hang beside the leaf buffer closes the sample s
 the trunk widening's spacing, where the flow of record passes. ``CLOCK_REAL_LOADS`` and
 ``ECO_PIN_SIZING`` are therefore off in the committed flow, whose tree stage writes the same database as
 ``signoff-11`` with them off (run ``off-2``: ``5_cts.odb`` md5 ``a3d31f43...``), and whose repair stage, run on ``signoff-11``'s route
-stage with ``ECO_PIN_SIZING`` off, writes the same ``8_eco.odb`` (``b5c93c12...``). What is left to
+stage with ``ECO_PIN_SIZING`` off, writes the same ``8_eco.odb`` (``b5c93c12...``). ``off-2`` ran before
+the sizing step moved ahead of the repairs; with the switch off the move changes no command that runs,
+and that form was not run again. What is left to
 close the skew this way: the last TM read (``pb-2``: -0.109 ns, one endpoint), with the sized pin buffer
 kept at its pin or a larger ``SRAM_PIN_BUFFER`` placed there from the start, and a trunk widening that
 keeps the wide rule's spacing to other nets' wires; then a clean build with both switches on.
