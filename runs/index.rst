@@ -464,3 +464,6 @@ trunk widened"; ``sk1`` to ``sk3`` (tree and global-route stages on copies of ``
 
 ``ci-13`` is ``.ci/run`` on a clean clone of ``ee1265a`` with an empty home folder, on an otherwise idle
 machine: 8 passed, 0 failed, 7 min 43 s.
+
+``ci-14`` is ``.ci/run`` on a clean clone of ``8a330c3`` with an empty home folder, on an otherwise idle
+machine: 8 passed, 0 failed, 6 min 29 s.

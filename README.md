@@ -60,7 +60,7 @@ database as `signoff-11` (run `off-2`).
 | Static IR drop at 1.25 times peak | 2% per rail | 0.311% VDD, 0.252% VSS | `signoff-10` | met |
 | Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 78.5% / 87.6% of it, no segment or via over; every other layer within 16% | `signoff-10` | met |
 | Clock-trunk current | same limit | every piece on the trunk rule, three Metal2 pin-access pieces widened after the patch stage; at most 8.8% of the limit (`signoff-10` without the widening: three pieces at default width) | `signoff-11` | met |
-| CI time | 20 minutes | 7 min 43 s on the commit that records `signoff-11` (an idle machine); 6 min 47 s in `ci-12` | `ci-13`, `ci-12` | met |
+| CI time | 20 minutes | 6 min 29 s and 7 min 43 s on an idle machine | `ci-14`, `ci-13` | met |
 
 The own checks of `make signoff` on `signoff-11`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
 memory BIST (both domains done after 28,235 and 2,575 cycles, no fail flag), stuck-bit BIST (the fault is
