@@ -206,71 +206,71 @@ Paths that close in one cycle
 These paths are the first to read in every timing report.
 
 * Each lane's accumulators and phase accumulator.
-* The per-wedge map read from the SRAM through the 4:1 bank mux into a register (budget below).
+* The per-wedge map read, from the SRAM into a register beside its pins and from there through the 4:1
+  bank mux into the read register (budget below).
 * The sample bus, which fans out from the west edge to every lane through one register stage.
+
+The harmonic identifier's phases (``base_phase``, ``harm_phase``) step once in each six-cycle fetch slot.
+A single 32-bit adder in front of them took the whole period at the slow corner (``harm_phase[31]``,
+-0.201 ns on the block of ``signoff-11`` under the kit's Liberty, run ``lib-1``), so both sums are formed
+ahead of the slot in two 16-bit halves, the low half and its carry in one cycle and the high half in the
+next. The sums use ``phase_step`` as it stood two cycles before the slot, so a write to it in the last
+three cycles before a slot takes effect one slot later.
 
 Map read budget
 ~~~~~~~~~~~~~~~
 
-The map read leaves a TM or RM macro and passes the pin buffer, the bank mux (an ``a22oi`` for two macros
-and a ``nand2`` for the pair of them) and the wire across the quad's slot before it reaches the read
-register. The macro's clock-to-output dominates. Its Liberty table gives 5.15 ns (fall) to 5.26 ns
-(rise) at the slow corner with a pin buffer as its only load, and 5.43 to 5.55 ns at 64 fF, so the
-pin buffer itself saves about 0.3 ns besides keeping the pin within its limit. The sign-off derates add
-5% to every late cell and net delay. The budget at the slow corner is:
+A TM or RM read takes two cycles after the macro's clock edge. In the first, each macro's word passes its
+pin buffer and is registered beside the macro (``tm_dout_q``, ``rm_dout_q``; synthesis merges these
+registers with the BIST's own output registers, which sit on the same pins). In the second, the bank mux
+(an ``a22oi`` for two macros and a ``nand2`` for the pair) selects the word, which crosses the quad's slot
+into ``tm_read`` or ``rm_read``. The feedforward's read returns are one cycle later than with a single-cycle
+read, which the next wedge's schedule absorbs, since a wedge lasts hundreds of cycles.
+
+The single-cycle read was given up because the macro's clock-to-output leaves too little of the period.
+The Liberty table gives 5.15 ns (fall) to 5.26 ns (rise) at the slow corner with a pin buffer as its only
+load, and 5.43 to 5.55 ns at 64 fF. With the mux levels and about 370 um of wire behind it in the same
+cycle, the read closed by +0.013 to +0.072 ns only while the read registers' clock arrived a stage late,
+and missed by up to 0.242 ns once the tree clocked them on time (run ``signoff-12``, ``tm_read[13]``, with
+its ``sg13g2_buf_4`` pin buffer driving 439 fF).
+
+The budget at the slow corner, with 5% derates on every late cell and net delay, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Budget (ns)
-     - ``signoff-2``, extracted (ns)
+     - Pin register (ns)
+     - Bank mux to read register (ns)
    * - Clock period
      - 7.518
      - 7.518
    * - Setup uncertainty
      - -0.200
      - -0.200
-   * - Clock OCV after reconvergence (10% of about 1.5 ns of unshared tree)
+   * - Clock OCV after reconvergence (10% of the unshared tree)
+     - -0.050
      - -0.150
-     - +0.066 with the next line
-   * - SRAM clock later than the read register's
-     - 0.000
-     - (macro 2.278, register 2.225, reconvergence credit 0.119)
-   * - Macro clock-to-output, 5.26 ns derated by 1.05
+   * - Launch: macro clock-to-output, 5.26 ns derated / register clock-to-output
      - -5.523
-     - -5.442
+     - -0.450
    * - Pin buffer, ``sg13g2_buf_4``
-     - -0.130
-     - -0.119
-   * - First mux level and the wire across the slot (about 370 um)
-     - -0.500
-     - -1.365 (``a22oi_1`` at 80 fF and 1.085 ns slew 0.838, repair buffer 0.527)
-   * - Second mux level
-     - -0.250
-     - -0.160
-   * - Register setup at a 0.3 ns slew
+     - -0.137
+     -
+   * - Wire to the pin register (under 50 um) / mux levels and the slot's wire
+     - -0.050
+     - -2.000
+   * - Register setup
      - -0.350
-     - -0.375
-   * - Left for the wire estimate's error
-     - 0.415
-     - -0.078 (slack)
+     - -0.350
+   * - Margin
+     - +1.208
+     - +4.368
 
-The SRAM clock is therefore taken from the register tree one level above the leaves, so that it never
-arrives later than the read register's clock. Every 0.1 ns that it arrives late comes straight off the
-last line.
-
-The worst map read of run ``signoff-2`` (``u_tm_b_odd`` to ``tm_read[14]``, slow corner, extracted) misses
-by 0.078 ns. The first mux level is the whole deficit: an ``a22oi_1`` still drives the wire across the
-slot, and the repair buffer that global route put after it adds half a nanosecond. Sizing that level for
-the wire is the open step. The RM reads meet with 0.403 ns.
-
-In ``signoff-7`` the worst map read is an RM read (``u_rm_a_even`` to ``rm_read[25]``), -0.134 ns: the
-``a22oi_1`` drives 96 fF across the slot with a 1.26 ns slew, and the macro's clock buffer arrives 0.33 ns
-after the read register's clock. A ``buf_4`` after each first-level cell whose slew on the global routes
-exceeded 0.5 ns took that read from +0.039 to +0.676 ns on the placement estimate, but in a full build
-the ten buffers in the channel made the TM reads worse at global route (-1.00 ns at ``tm_read[8]``, run
-``grt-13``), and the step is not in the flow.
+The SRAM clock is taken from the register tree one level above the leaves, or beside the nearest leaf
+buffer where no parent has room, so that it arrives with or ahead of the pin register's clock. The target
+is +0.15 ns or more on every map read at the slow corner. The extracted slack of the clean build is given
+in the closure section of the run record for release 1.2.
 
 Runout loop
 ~~~~~~~~~~~

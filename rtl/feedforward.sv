@@ -314,12 +314,27 @@ module feedforward (
     .bist_din  (bist_din[31:0]),
     .bist_bm   (bist_bm[31:0])
   );
+  // Read data registered beside each macro
+  // A map macro's clock-to-output takes 5.56 to 5.63 ns of the 7.518 ns period at the slow corner. With the
+  // pin buffer, the channel and the bank mux behind it in the same cycle, the TM and RM reads missed setup
+  // by up to 0.242 ns once the read registers were clocked on time (tm_read[13] in run signoff-12). Each
+  // macro's word is therefore registered at its pins, and the bank mux takes the next cycle.
+  logic [191:0] tm_dout_q;
+  logic [127:0] rm_dout_q;
+
+  always_ff @(posedge clk) begin
+    tm_dout_q <= tm_dout;
+    rm_dout_q <= rm_dout;
+  end
+
   // Bank mux into the read registers
-  // The select is registered one cycle behind the address, so it is settled when the data arrives, and
-  // the read registers load every cycle so that no enable sits between the macros and them.
+  // The select is registered two cycles behind the address, so it is settled when the registered data
+  // arrives, and the read registers load every cycle so that no enable sits in front of them.
   logic [1:0]  tm_select_d;
+  logic [1:0]  tm_select_dd;
   logic [1:0]  tm_select;
   logic [1:0]  rm_select_d;
+  logic [1:0]  rm_select_dd;
   logic [1:0]  rm_select;
   logic [47:0] tm_read;
   logic [31:0] rm_read;
@@ -327,57 +342,62 @@ module feedforward (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tm_select_d <= 2'd0;
+      tm_select_dd <= 2'd0;
       tm_select <= 2'd0;
       rm_select_d <= 2'd0;
+      rm_select_dd <= 2'd0;
       rm_select <= 2'd0;
     end else begin
       tm_select_d <= access_macro;
-      tm_select <= tm_select_d;
+      tm_select_dd <= tm_select_d;
+      tm_select <= tm_select_dd;
       rm_select_d <= access_macro;
-      rm_select <= rm_select_d;
+      rm_select_dd <= rm_select_d;
+      rm_select <= rm_select_dd;
     end
   end
 
   always_ff @(posedge clk) begin
     case (tm_select)
-      2'd0: tm_read <= tm_dout[47:0];
-      2'd1: tm_read <= tm_dout[95:48];
-      2'd2: tm_read <= tm_dout[143:96];
-      default: tm_read <= tm_dout[191:144];
+      2'd0: tm_read <= tm_dout_q[47:0];
+      2'd1: tm_read <= tm_dout_q[95:48];
+      2'd2: tm_read <= tm_dout_q[143:96];
+      default: tm_read <= tm_dout_q[191:144];
     endcase
     case (rm_select)
-      2'd0: rm_read <= rm_dout[31:0];
-      2'd1: rm_read <= rm_dout[63:32];
-      2'd2: rm_read <= rm_dout[95:64];
-      default: rm_read <= rm_dout[127:96];
+      2'd0: rm_read <= rm_dout_q[31:0];
+      2'd1: rm_read <= rm_dout_q[63:32];
+      2'd2: rm_read <= rm_dout_q[95:64];
+      default: rm_read <= rm_dout_q[127:96];
     endcase
   end
 
   // Read returns
-  logic [2:0] tick_stage;
-  logic [2:0] cmd_stage;
-  logic [2:0] cmd_stage_tm;
+  // A read's word reaches tm_read and rm_read four cycles after its request.
+  logic [3:0] tick_stage;
+  logic [3:0] cmd_stage;
+  logic [3:0] cmd_stage_tm;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tick_stage <= 3'd0;
-      cmd_stage <= 3'd0;
-      cmd_stage_tm <= 3'd0;
+      tick_stage <= 4'd0;
+      cmd_stage <= 4'd0;
+      cmd_stage_tm <= 4'd0;
       map_rvalid <= 1'b0;
       map_written <= 2'd0;
     end else begin
-      tick_stage <= {tick_stage[1:0], tick_read};
-      cmd_stage <= {cmd_stage[1:0], cmd_take & ~cmd_mem_we};
-      cmd_stage_tm <= {cmd_stage_tm[1:0], cmd_tm};
-      map_rvalid <= cmd_stage[2];
+      tick_stage <= {tick_stage[2:0], tick_read};
+      cmd_stage <= {cmd_stage[2:0], cmd_take & ~cmd_mem_we};
+      cmd_stage_tm <= {cmd_stage_tm[2:0], cmd_tm};
+      map_rvalid <= cmd_stage[3];
       map_written[0] <= cmd_take & cmd_mem_we & ~cmd_mem_buf;
       map_written[1] <= cmd_take & cmd_mem_we & cmd_mem_buf;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cmd_stage[2])
-      map_rdata <= cmd_stage_tm[2] ? tm_read : {16'd0, rm_read};
+    if (cmd_stage[3])
+      map_rdata <= cmd_stage_tm[3] ? tm_read : {16'd0, rm_read};
   end
 
   // Next entry and entry in force
@@ -404,7 +424,7 @@ module feedforward (
   end
 
   always_ff @(posedge clk) begin
-    if (tick_stage[2]) begin
+    if (tick_stage[3]) begin
       next_tm <= tm_read;
       next_rm <= rm_read;
     end

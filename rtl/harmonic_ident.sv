@@ -290,6 +290,39 @@ module harmonic_ident (
 
   assign engine_last = running & (cycle == 3'd4) & prod_live & ~interp_live;
 
+  // Sums for the next fetch slot, formed over the two cycles before it
+  // The slot (cycle 3) loads base_phase and harm_phase from a 32-bit sum, and one 32-bit adder takes the
+  // whole period at the slow corner (base_phase[1] to harm_phase[31]). Both phases change only in the slot,
+  // so each sum is formed ahead in halves: the low half and its carry in cycle 1, together with a copy of
+  // phase_step's high half, and the high half in cycle 2. The sums then use phase_step as it stood in
+  // cycle 1, so a write in cycles 1 to 3 takes effect one slot later. engine_init's next cycle is the slot
+  // itself, so init loads the sums of the phases that it clears.
+  logic [16:0] base_sum_low;
+  logic [16:0] harm_sum_low;
+  logic [15:0] step_high;
+  logic [31:0] next_base_sum;
+  logic [31:0] next_harm_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_sum_low <= 17'd0;
+      harm_sum_low <= 17'd0;
+      step_high <= 16'd0;
+      next_base_sum <= 32'd0;
+      next_harm_sum <= 32'd0;
+    end else if (engine_init) begin
+      next_base_sum <= phase_step;
+      next_harm_sum <= 32'd0;
+    end else if (running & (cycle == 3'd1)) begin
+      base_sum_low <= {1'b0, base_phase[15:0]} + {1'b0, phase_step[15:0]};
+      harm_sum_low <= {1'b0, harm_phase[15:0]} + {1'b0, base_phase[15:0]};
+      step_high <= phase_step[31:16];
+    end else if (running & (cycle == 3'd2)) begin
+      next_base_sum <= {base_phase[31:16] + step_high + {15'd0, base_sum_low[16]}, base_sum_low[15:0]};
+      next_harm_sum <= {harm_phase[31:16] + base_phase[31:16] + {15'd0, harm_sum_low[16]}, harm_sum_low[15:0]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -331,13 +364,13 @@ module harmonic_ident (
         if (fetch_harmonic == 3'd7) begin
           fetch_harmonic <= 3'd0;
           fetch_wedge <= fetch_wedge + 9'd1;
-          base_phase <= base_phase + phase_step;
-          harm_phase <= base_phase + phase_step;
+          base_phase <= next_base_sum;
+          harm_phase <= next_base_sum;
           if (fetch_wedge == wedges_m1)
             fetch_live <= 1'b0;
         end else begin
           fetch_harmonic <= fetch_harmonic + 3'd1;
-          harm_phase <= harm_phase + base_phase;
+          harm_phase <= next_harm_sum;
         end
       end
 
