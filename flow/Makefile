@@ -38,7 +38,7 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 # Synthesis
 $(BUILD_DIR)/1_synth.stamp: FORCE
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files in $(DESIGN_JSON)"; exit 1; }
-	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) flow/scripts/synth.tcl $(SLOW_LIB) $(MACRO_SLOW_LIBS),DESIGN_NAME LANES SYNTH_PERIOD_PS DONT_USE_CELLS TIE_HI TIE_LO PORT_BUFFER SYNTH_ADDER_MAP SYNTH_BOOTH)
+	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) flow/scripts/synth.tcl $(SLOW_LIB) $(MACRO_SLOW_LIBS),DESIGN_NAME LANES SYNTH_PERIOD_PS DONT_USE_CELLS TIE_HI TIE_LO PORT_BUFFER SYNTH_ADDER_MAP)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	yosys -c flow/scripts/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log | grep -E '^(synth:|ERROR|Warning: .*(latch|driver))' ; \
@@ -66,7 +66,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.stamp
 
 # Placement
 $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(COMMON) $(SDC),ROUTING_LAYERS PLACE_DENSITY PLACE_PAD SETUP_MARGIN HOLD_BIST_COMPARE SRAM_PIN_BUFFER SCAN_CHAINS_SAMPLE SCAN_CHAINS_WRITE SCAN_NOT_LAST)
+	$(call stamp,$(BUILD_DIR)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(COMMON) $(SDC),ROUTING_LAYERS PLACE_DENSITY PLACE_PAD SETUP_MARGIN SRAM_PIN_BUFFER SCAN_CHAINS_SAMPLE SCAN_CHAINS_WRITE SCAN_NOT_LAST)
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOGS)/4_place.log
@@ -99,7 +99,7 @@ CORNER_LIBS := $(FAST_LIB) $(MACRO_FAST_LIBS) flow/scripts/corners.tcl
 
 # Clock trees and repair
 $(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_place.odb flow/scripts/cts.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS CLOCK_TRUNK_BUFFER CLOCK_TRUNK_TAPS CLOCK_CHANNELS CLOCK_CHANNEL_GAP CLOCK_CHANNEL_REPEAT CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN WRITE_CLOCK_DELAY_CELL WRITE_CLOCK_DELAY_CELLS CLOCK_BALANCE_CELL SCAN_CLOCK_BUFFER SCAN_OUT_BUFFER CTS_LEAF_BUFFER SRAM_HANG_BY_ARRIVAL CLOCK_REAL_LOADS SRAM_CLOCK_BUFFER SRAM_HANG_DISTANCE SRAM_CLOCK_LEAD REPAIR_UTILIZATION)
+	$(call stamp,$(BUILD_DIR)/4_place.odb flow/scripts/cts.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS CLOCK_TRUNK_BUFFER CLOCK_TRUNK_TAPS CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN WRITE_CLOCK_DELAY_CELL WRITE_CLOCK_DELAY_CELLS CLOCK_BALANCE_CELL SCAN_CLOCK_BUFFER SCAN_OUT_BUFFER CTS_LEAF_BUFFER SRAM_CLOCK_BUFFER REPAIR_UTILIZATION)
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
@@ -113,7 +113,7 @@ $(BUILD_DIR)/5_shift.odb: $(BUILD_DIR)/5_shift.stamp
 
 # Global route
 $(BUILD_DIR)/6_grt.stamp: $(BUILD_DIR)/5_shift.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_shift.odb flow/scripts/global_route.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS LAYER_ADJUSTMENTS GRT_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN REPAIR_UTILIZATION MAX_WIRE_LENGTH GRT_LEGALIZE_FIRST CLOCK_CHANNELS)
+	$(call stamp,$(BUILD_DIR)/5_shift.odb flow/scripts/global_route.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS LAYER_ADJUSTMENTS GRT_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN REPAIR_UTILIZATION MAX_WIRE_LENGTH GRT_LEGALIZE_FIRST)
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_grt.stamp
 	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(LOGS)/6_grt.log
@@ -132,13 +132,11 @@ $(BUILD_DIR)/7_route.shift: $(BUILD_DIR)/7_route.odb flow/scripts/route_shift.tc
 
 # Minimum-area patches on the repaired block
 $(BUILD_DIR)/9_patch.stamp: $(BUILD_DIR)/8_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/8_eco.odb flow/scripts/patch.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py flow/scripts/trunk_widen.py scripts/clock_trunk_current.py $(COMMON),PATCH_LAYERS TRUNK_WIDEN)
+	$(call stamp,$(BUILD_DIR)/8_eco.odb flow/scripts/patch.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py flow/scripts/trunk_widen.py scripts/clock_trunk_current.py $(COMMON),PATCH_LAYERS)
 
 $(BUILD_DIR)/9_patch.odb: $(BUILD_DIR)/9_patch.stamp
 	$(OPENROAD) flow/scripts/patch.tcl 2>&1 | tee $(LOGS)/9_patch.log
-	if [ "$(TRUNK_WIDEN)" = 1 ]; then \
-	  openroad -no_init -no_splash -python -exit flow/scripts/trunk_widen.py $@ 2>&1 | tee $(LOGS)/9_patch_trunk.log ; \
-	fi
+	openroad -no_init -no_splash -python -exit flow/scripts/trunk_widen.py $@ 2>&1 | tee $(LOGS)/9_patch_trunk.log
 
 # Fill, final views and GDS
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/9_patch.odb $(BUILD_DIR)/7_route.shift FORCE
@@ -186,6 +184,21 @@ test-power-grid:
 .PHONY: test-wire-turns
 test-wire-turns:
 	tests/wire_turns/run.sh
+
+# The patch plan beside an SRAM obstruction
+.PHONY: test-min-area
+test-min-area:
+	tests/min_area/run.sh
+
+# The patch stage's trunk widening on centred, shifted and blocked pieces
+.PHONY: test-trunk-widen
+test-trunk-widen:
+	tests/trunk_widen/run.sh
+
+# The patch stage's antenna check on a good and a bad block
+.PHONY: test-patch-antenna
+test-patch-antenna:
+	tests/patch_antenna/run.sh
 
 # Own checks
 

@@ -28,7 +28,6 @@ export PORT_BUFFER      = sg13g2_buf_1 A X
 # carries (placed -0.737 ns with them, -0.172 ns with Kogge-Stone, runs
 # signoff-3 and grt-b1), for 836 more cells
 export SYNTH_ADDER_MAP  = +/choices/kogge-stone.v
-export SYNTH_BOOTH      = 0
 
 # Scan
 export SCAN_FLOPS       = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
@@ -79,8 +78,6 @@ export ROUTING_LAYERS   = Metal2-Metal5
 export PLACE_DENSITY    = 0.62
 export PLACE_PAD        = 1
 export SETUP_MARGIN     = 0.0
-# Hold the BIST registers, compare and miss bits of the channel macros in their channels
-export HOLD_BIST_COMPARE = 1
 # One buffer at each SRAM output pin
 export SRAM_PIN_BUFFER  = sg13g2_buf_4
 
@@ -91,12 +88,6 @@ export MACRO_FAST_LIBS  = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lib/
 export SIGNAL_LAYERS    = Metal2-Metal5
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_TAPS = 3
-# Channel trees (1) or not (0, the flow of record): facing macro rows at most
-# CLOCK_CHANNEL_GAP um apart form a channel with a tree of its own, fed by
-# repeaters every CLOCK_CHANNEL_REPEAT um (trials ch4 to ch7, doc/plan.rst)
-export CLOCK_CHANNELS   = 0
-export CLOCK_CHANNEL_GAP = 100
-export CLOCK_CHANNEL_REPEAT = 400
 export CTS_BUFFERS      = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Liberty allows a fanout of 8 on every net, clock nets included
 export CTS_CLUSTER_SIZE = 8
@@ -111,19 +102,9 @@ export SCAN_CLOCK_BUFFER = sg13g2_buf_8
 export SCAN_OUT_BUFFER  = sg13g2_buf_4
 # Leaf buffer for registers that the tree builder left on an inner tree net
 export CTS_LEAF_BUFFER  = sg13g2_buf_8
-# Each SRAM clock has its own buffer. SRAM_HANG_BY_ARRIVAL = 1 hangs it on the
-# tree net within SRAM_HANG_DISTANCE um whose arrival puts the macro
-# SRAM_CLOCK_LEAD ns ahead of the registers near it; 0 (the flow of record)
-# hangs it one level above the nearest leaf buffer
-export SRAM_HANG_BY_ARRIVAL = 0
-# CLOCK_REAL_LOADS = 1 counts only tree buffers that drive a net as tree loads
-# when registers on inner tree nets get a leaf buffer, and hangs an SRAM beside
-# the nearest leaf buffer where no parent has room; 0 (the flow of record)
-# counts the tree builder's dummy buffers too (run signoff-12, doc/plan.rst)
-export CLOCK_REAL_LOADS = 0
+# Each SRAM clock has its own buffer, hung one level above the nearest leaf
+# buffer, or beside it where no parent has room
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
-export SRAM_HANG_DISTANCE = 400
-export SRAM_CLOCK_LEAD  = 0.10
 export HOLD_MARGIN      = 0.05
 # Buffers between the write root mux and its tree, toward the sample tree's insertion
 export WRITE_CLOCK_DELAY_CELL = sg13g2_buf_4
@@ -149,9 +130,6 @@ export ROUTE_DEFAULT_VIAS = Via1_YY_s Via2_YX_s Via3_XY_s Via4_YX_s
 # The router stops early once no violation is left
 export ROUTE_ITERATIONS = 20
 
-# Paths of the trunk rule's width over the trunk's narrow pin-access pieces
-# (1), or none (0, as in signoff-10); run tw-2 passed sign-off and DRC with it
-export TRUNK_WIDEN      = 1
 # Minimum-area patches after detailed routing: the layers searched for
 # islands of routing under the LEF's AREA (patch stage)
 export PATCH_LAYERS     = Metal2 Metal3 Metal4 Metal5

@@ -7,12 +7,6 @@ export ECO_HOLD_MARGIN  = 0.05
 # Outputs on failing setup paths slower than this (ns) get a buffer of this cell
 export ECO_PATH_SLEW    = 0.6
 export ECO_PATH_BUFFER  = sg13g2_buf_4
-# ECO_PIN_SIZING = 1: SRAM pin buffers on failing setup paths whose output is
-# slower than ECO_PIN_SLEW (ns) take the next size of their family, one step a
-# round, ahead of the round's repairs. Off in the flow of record (trials pb-1
-# and pb-2 on signoff-12's route).
-export ECO_PIN_SIZING   = 0
-export ECO_PIN_SLEW     = 0.15
 # Single-load cells on failing setup paths whose output is slower than this
 # (ns) are set down at their load
 export ECO_MOVE_SLEW    = 0.4
@@ -31,7 +25,7 @@ ECO_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns
 eco: $(BUILD_DIR)/8_eco.odb
 
 $(BUILD_DIR)/8_eco.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/7_route.odb flow/eco.mk flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/wire_turns.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py $(ECO_RULES) $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS ROUTE_THREADS ROUTE_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS REPAIR_UTILIZATION ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PATH_SLEW ECO_PATH_BUFFER ECO_MOVE_SLEW ECO_PIN_SIZING ECO_PIN_SLEW ECO_ROUNDS ECO_ISLAND_REACH ECO_DONT_USE MACRO_HALO PATCH_LAYERS)
+	$(call stamp,$(BUILD_DIR)/7_route.odb flow/eco.mk flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/wire_turns.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py $(ECO_RULES) $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS ROUTE_THREADS ROUTE_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS REPAIR_UTILIZATION ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PATH_SLEW ECO_PATH_BUFFER ECO_MOVE_SLEW ECO_ROUNDS ECO_ISLAND_REACH ECO_DONT_USE MACRO_HALO PATCH_LAYERS)
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.stamp
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log

@@ -72,142 +72,6 @@ for {set i 1} {$i <= $taps} {incr i} {
     puts [format "cts: tap %d at x %.1f um" $i [expr {$x / double($dbu)}]]
 }
 
-# Channel trees (CLOCK_CHANNELS = 1)
-# Off in the flow of record: in trials on signoff-10's placement they cut
-# the routed skew's cause but crowded the channels (see doc/plan.rst).
-set channel_nets {}
-set channel_feeds {}
-if {$::env(CLOCK_CHANNELS)} {
-    # Find the channels between facing macro rows
-    # A channel is the strip between two macros that overlap in x and stand
-    # CLOCK_CHANNEL_GAP or less apart. The tree builder clusters by distance
-    # alone, so a branch buffer outside a channel fed the registers inside it
-    # across the macro, and the routed wire went round the macro's end: in
-    # signoff-10 such level-6 nets took 0.35 ns where the placement estimate
-    # gave 0.20, and their registers were the latest of the domain.
-    set channel_gap [expr {round($::env(CLOCK_CHANNEL_GAP) * $dbu)}]
-    set macro_boxes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set channels {}
-    foreach lower $macro_boxes {
-        lassign $lower lx0 ly0 lx1 ly1
-        foreach upper $macro_boxes {
-            lassign $upper ux0 uy0 ux1 uy1
-            set gap [expr {$uy0 - $ly1}]
-            if {$gap <= 0 || $gap > $channel_gap} continue
-            if {min($lx1, $ux1) <= max($lx0, $ux0)} continue
-            lappend channels [list [expr {min($lx0, $ux0)}] $ly1 [expr {max($lx1, $ux1)}] $uy0]
-        }
-    }
-
-    # Give each channel a tree of its own from its mouth
-    # The root buffer stands just outside one end of the channel. A chain of
-    # repeaters runs to it from its slice's trunk tap: the first beside the tap,
-    # the rest one every CLOCK_CHANNEL_REPEAT along the centre line and then up
-    # or down beside the macros' ends, so no wire of the channel's clock crosses
-    # a macro. The tree builder then sees every wire of the channel tree inside
-    # the channel. After the build the chain moves to its slice's branch net
-    # (see below), and the branch balancing treats the net after the chain's
-    # first repeater like a branch net. SRAM clock pins on a channel's edge join
-    # the channel too, and hang on its tree below.
-    set core_centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-    set channel_index 0
-    # SRAM clock pins lie within this distance inside the macro's edge
-    set edge [expr {round(2.0 * $dbu)}]
-    set repeat [expr {round($::env(CLOCK_CHANNEL_REPEAT) * $dbu)}]
-    foreach channel $channels {
-        lassign $channel cx0 cy0 cx1 cy1
-        set members {}
-        set others {}
-        foreach iterm $sinks {
-            set box [$iterm getBBox]
-            set x [$box xCenter]
-            set y [$box yCenter]
-            if {$x > $cx0 && $x < $cx1 && $y > $cy0 - $edge && $y < $cy1 + $edge} {
-                lappend members $iterm
-            } else {
-                lappend others $iterm
-            }
-        }
-        set sinks $others
-        if {![llength $members]} continue
-        incr channel_index
-        # The mouth is the end with more free room beside it, up to the next
-        # macro across the channel's band (or the core's edge); a tie goes to
-        # the end nearer the core's middle. The gap between two channels in one
-        # row carries the read data from one bank to the other, and a root there
-        # crowded its exit (trial ch4: 25 tracks wanted where 22 were free).
-        set room_left [expr {$cx0 - [$core xMin]}]
-        set room_right [expr {[$core xMax] - $cx1}]
-        foreach box $macro_boxes {
-            lassign $box mx0 my0 mx1 my1
-            if {$my1 < $cy0 - $channel_gap || $my0 > $cy1 + $channel_gap} continue
-            if {$mx1 <= $cx0} {
-                set room_left [expr {min($room_left, $cx0 - $mx1)}]
-            } elseif {$mx0 >= $cx1} {
-                set room_right [expr {min($room_right, $mx0 - $cx1)}]
-            }
-        }
-        set outside [expr {round(($::env(MACRO_HALO) + 5.0) * $dbu)}]
-        if {abs($room_left - $room_right) < $dbu} {
-            set left [expr {abs($cx0 - $core_centre_x) <= abs($cx1 - $core_centre_x)}]
-        } else {
-            set left [expr {$room_left > $room_right}]
-        }
-        if {$left} {
-            set mouth_x [expr {$cx0 - $outside}]
-        } else {
-            set mouth_x [expr {$cx1 + $outside}]
-        }
-        set mouth_y [expr {($cy0 + $cy1) / 2}]
-        set index [expr {min($taps - 1, max(0, int(($mouth_x - [$core xMin]) / $slice)))}]
-        set channel_net [odb::dbNet_create $block clk_sample_channel_$channel_index]
-        $channel_net setSigType CLOCK
-
-        # Repeaters from the trunk tap to the mouth
-        set start_x [expr {round([$core xMin] + ($index + 0.5) * $slice)}]
-        set start_y [expr {$centre_y - $row}]
-        set run_x [expr {abs($mouth_x - $start_x)}]
-        set run_y [expr {abs($mouth_y - $start_y)}]
-        set length [expr {$run_x + $run_y}]
-        set input [$block findNet clk_sample_trunk_[expr {$index + 1}]]
-        set repeaters [expr {max(0, int(ceil(double($length) / $repeat)) - 1) + 1}]
-        for {set k 1} {$k <= $repeaters} {incr k} {
-            set along [expr {($k - 1) * $length / $repeaters}]
-            if {$along <= $run_x} {
-                set x [expr {$start_x + ($mouth_x > $start_x ? $along : -$along)}]
-                set y $start_y
-            } else {
-                set x $mouth_x
-                set y [expr {$start_y + ($mouth_y > $start_y ? 1 : -1) * ($along - $run_x)}]
-            }
-            set next [odb::dbNet_create $block clk_sample_channel_${channel_index}_feed_$k]
-            $next setSigType CLOCK
-            add_buffer clk_sample_channel_${channel_index}_repeater_$k $buffer_master $input $next $x $y
-            if {$k == 1} {
-                lappend channel_feeds [$next getName]
-            }
-            set input $next
-        }
-        add_buffer clk_sample_channel_root_$channel_index $buffer_master \
-            $input $channel_net $mouth_x $mouth_y
-        foreach iterm $members {
-            $iterm disconnect
-            $iterm connect $channel_net
-        }
-        lappend channel_nets $channel_net
-        puts [format "cts: channel %d, x %.1f to %.1f um, y %.1f to %.1f um: %d sinks, root at x %.1f um, %d repeaters from trunk tap %d" \
-            $channel_index [expr {$cx0 / double($dbu)}] [expr {$cx1 / double($dbu)}] \
-            [expr {$cy0 / double($dbu)}] [expr {$cy1 / double($dbu)}] [llength $members] \
-            [expr {$mouth_x / double($dbu)}] $repeaters [expr {$index + 1}]]
-    }
-}
-
 # Hand each sink to the branch of its slice
 set counts [lrepeat $taps 0]
 foreach iterm $sinks {
@@ -332,7 +196,7 @@ puts "cts: [llength $sram_clocks] SRAM clock pins held out of the tree"
 # A clock gate's output gets a tree only when its net is listed too. The
 # names go over as one plain string, since the tree builder splits it at
 # spaces and would keep the braces of an escaped name.
-set clock_nets [lmap net [concat $branch_nets $channel_nets] {$net getName}]
+set clock_nets [lmap net $branch_nets {$net getName}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -386,23 +250,6 @@ clock_tree_synthesis -clk_nets [join $clock_nets] \
     -repair_clock_nets
 report_cts
 
-# Move each channel's chain from its trunk tap to its branch net
-# The chain hangs on the trunk while the trees are built, since the tree
-# builder takes a buffer on a listed branch net for a sink and hangs it a
-# level or two down that branch's tree (trial ch2). On the branch net after
-# the build, it adds no pin to the trunk, whose nets keep the wide rule.
-foreach feed $channel_feeds {
-    set repeater [[[$block findNet $feed] getFirstOutput] getInst]
-    set input [$repeater findITerm A]
-    set trunk [$input getNet]
-    set branch [lindex $branch_nets [expr {[regsub {^clk_sample_trunk_} [$trunk getName] ""] - 1}]]
-    $trunk setDoNotTouch 0
-    $input disconnect
-    $input connect $branch
-    $trunk setDoNotTouch 1
-    puts "cts: [$repeater getName] moved from [$trunk getName] to [$branch getName]"
-}
-
 proc clock_tree_nets {root} {
     set nets [list $root]
     set queue [list $root]
@@ -447,14 +294,12 @@ foreach root $clock_nets {
             if {[$iterm getIoType] ne "INPUT"} continue
             set master [[$iterm getInst] getMaster]
             # Dummy inverter loads count as neither; clock gates stay where they are.
-            # The tree builder's dummy buffers (clkload*, no output net) count as
-            # tree loads in the flow of record, which puts the registers of 66
-            # leaf nets behind a buffer of their own, a stage after every other
-            # register (signoff-10: the latest 17 sample sinks, up to 0.33 ns
-            # after the median on the extracted block). CLOCK_REAL_LOADS = 1
-            # counts them as neither (trial signoff-12, doc/plan.rst).
+            # So do the tree builder's dummy buffers (clkload*, no output net): counted
+            # as tree loads, they put the registers of 66 leaf nets behind a buffer of
+            # their own, a stage after every other register (signoff-10: the latest 17
+            # sample sinks, up to 0.33 ns after the median on the extracted block).
             if {[string match sg13g2_buf_* [$master getName]]} {
-                if {$::env(CLOCK_REAL_LOADS) && [[[$iterm getInst] findITerm X] getNet] eq "NULL"} continue
+                if {[[[$iterm getInst] findITerm X] getNet] eq "NULL"} continue
                 incr tree_loads
             } elseif {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
                 lappend sinks $iterm
@@ -523,195 +368,93 @@ proc hang_sram {inst pins parent master} {
     }
 }
 
-# Hang the SRAMs (SRAM_HANG_BY_ARRIVAL = 1: by arrival; 0: by tree level,
-# the flow of record)
-if {$::env(SRAM_HANG_BY_ARRIVAL)} {
-    # Hang each SRAM on the register tree by arrival
-    # Its clock pins get a buffer of their own just outside the macro's
-    # keep-out, driven from the net of the same tree, with room for one more
-    # load and within SRAM_HANG_DISTANCE of the pin, whose arrival plus the
-    # buffer's own delay comes nearest to SRAM_CLOCK_LEAD ahead of the median
-    # arrival of the registers within that distance. The SRAM clock then leads
-    # its registers by about that much, which gives the read path from the macro
-    # more time while it stays inside the skew limit. Arrivals are the slow
-    # corner's on the placement estimate, with the clocks propagated for this
-    # step only; the constraints are read again below.
-    set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-    set hang_distance [expr {round($::env(SRAM_HANG_DISTANCE) * $dbu)}]
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+# Hang each SRAM on the register tree
+# Its clock pins get a buffer of their own beside the macro, driven from the
+# net one level above the nearest leaf buffer of the same tree. The SRAM
+# clock then arrives about a buffer ahead of the leaf registers, never after
+# them, which gives the read path from the macro that much more time.
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set hung 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [sram_clock_pins $inst $sram_clocks] pins root
+    if {![llength $pins]} continue
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_x [$pin_box xCenter]
+    set pin_y [$pin_box yCenter]
 
-    proc pin_arrival {iterm} {
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-            return ""
+    # Find the leaf buffer nearest the clock pin whose parent has room for one load
+    set best ""
+    set best_distance 0
+    set fallback ""
+    set fallback_distance 0
+    set beside ""
+    set beside_distance 0
+    foreach net [clock_tree_nets [$block findNet $root]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+        set flops 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![$master isBlock]} { incr flops }
         }
-        return $arrival
+        if {!$flops} continue
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        # Fallback: the leaf net itself, when no parent has room
+        if {[input_count $net] < $::env(CTS_CLUSTER_SIZE) && ($fallback eq "" || $distance < $fallback_distance)} {
+            set fallback $leaf
+            set fallback_net $net
+            set fallback_distance $distance
+        }
+        # Next choice: the net that feeds the leaf buffer, which puts the SRAM's
+        # buffer beside the leaf buffer and its clock at about the leaf registers'
+        # arrival
+        set feed [[$leaf findITerm A] getNet]
+        if {[input_count $feed] < $::env(CTS_CLUSTER_SIZE) &&
+            ($beside eq "" || $distance < $beside_distance)} {
+            set beside $leaf
+            set beside_net $feed
+            set beside_distance $distance
+        }
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {[input_count $parent] >= $::env(CTS_CLUSTER_SIZE)} continue
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_parent $parent
+            set best_distance $distance
+        }
+    }
+    # Where every parent is full, the SRAM goes beside the nearest leaf
+    # buffer whose feeding net has room
+    if {$best eq "" && $beside ne ""} {
+        set best $beside
+        set best_parent $beside_net
+        set best_distance $beside_distance
+        puts "cts: [$inst getName] beside a leaf buffer, since no parent has room"
+    }
+    # Where that is full too, as on the small write tree with more
+    # registers, the SRAM goes on a leaf net with room: its clock then
+    # arrives one buffer after the leaf registers instead of before them.
+    if {$best eq "" && $fallback ne ""} {
+        set best $fallback
+        set best_parent $fallback_net
+        set best_distance $fallback_distance
+        puts "cts: [$inst getName] on a leaf net, since no parent has room"
+    }
+    if {$best eq ""} {
+        error "cts: no leaf buffer with room near [$inst getName]"
     }
 
-    # The buffer's delay, read off the first hang and assumed for the rest
-    set buffer_delay 0.12
-    set hung 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        lassign [sram_clock_pins $inst $sram_clocks] pins root
-        if {![llength $pins]} continue
-        set pin_box [[lindex $pins 0] getBBox]
-        set pin_x [$pin_box xCenter]
-        set pin_y [$pin_box yCenter]
-
-        # The registers near the pin set the target
-        set nets [clock_tree_nets [$block findNet $root]]
-        set near {}
-        set candidates {}
-        foreach net $nets {
-            set macro_load 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] ne "INPUT"} continue
-                set master [[$iterm getInst] getMaster]
-                if {[$master isBlock]} {
-                    set macro_load 1
-                }
-                if {![$master isSequential] || [$master isBlock]} continue
-                set box [$iterm getBBox]
-                if {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y) > $hang_distance} continue
-                set arrival [pin_arrival $iterm]
-                if {$arrival ne ""} {
-                    lappend near $arrival
-                }
-            }
-            # Another SRAM's own clock net is no candidate
-            set driver [$net getFirstOutput]
-            if {$macro_load || $driver eq "NULL" || [input_count $net] >= $::env(CTS_CLUSTER_SIZE)} continue
-            if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-            lassign [[$driver getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance > $hang_distance} continue
-            set arrival [pin_arrival $driver]
-            if {$arrival ne ""} {
-                lappend candidates [list $net $arrival $distance]
-            }
-        }
-        if {![llength $near] || ![llength $candidates]} {
-            error "cts: no registers or no net with room within $::env(SRAM_HANG_DISTANCE) um of [$inst getName]"
-        }
-        set near [lsort -real $near]
-        set target [expr {[lindex $near [expr {[llength $near] / 2}]] - $::env(SRAM_CLOCK_LEAD)}]
-
-        # The nearest arrival wins, and 0.02 ns for every 100 um of wire breaks ties
-        set best ""
-        foreach candidate $candidates {
-            lassign $candidate net arrival distance
-            set cost [expr {abs($arrival + $buffer_delay - $target) + 0.02 * $distance / (100.0 * $dbu)}]
-            if {$best eq "" || $cost < $best_cost} {
-                set best $candidate
-                set best_cost $cost
-            }
-        }
-        lassign $best parent arrival distance
-
-        # Put the SRAM's own buffer just outside its keep-out, below or above the clock pin
-        hang_sram $inst $pins $parent $sram_buffer
-        estimate_parasitics -placement
-        set reached [pin_arrival [lindex $pins 0]]
-        if {$hung == 0 && $reached ne ""} {
-            set buffer_delay [expr {$reached - $arrival}]
-        }
-        incr hung
-        puts [format "cts: %s hung on %s, %.0f um away: clock at %s ns, target %.3f ns, %d registers near it" \
-            [$inst getName] [$parent getName] [expr {$distance / double($dbu)}] $reached $target [llength $near]]
-    }
-    unset_propagated_clock [all_clocks]
-} else {
-    # Hang each SRAM on the register tree
-    # Its clock pins get a buffer of their own beside the macro, driven from the
-    # net one level above the nearest leaf buffer of the same tree. The SRAM
-    # clock then arrives about a buffer ahead of the leaf registers, never after
-    # them, which gives the read path from the macro that much more time.
-    set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-    set hung 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        lassign [sram_clock_pins $inst $sram_clocks] pins root
-        if {![llength $pins]} continue
-        set pin_box [[lindex $pins 0] getBBox]
-        set pin_x [$pin_box xCenter]
-        set pin_y [$pin_box yCenter]
-
-        # Find the leaf buffer nearest the clock pin whose parent has room for one load
-        set best ""
-        set best_distance 0
-        set fallback ""
-        set fallback_distance 0
-        set beside ""
-        set beside_distance 0
-        foreach net [clock_tree_nets [$block findNet $root]] {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set leaf [$driver getInst]
-            if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
-            set flops 0
-            foreach iterm [$net getITerms] {
-                set master [[$iterm getInst] getMaster]
-                if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![$master isBlock]} { incr flops }
-            }
-            if {!$flops} continue
-            lassign [$leaf getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            # Fallback: the leaf net itself, when no parent has room
-            if {[input_count $net] < $::env(CTS_CLUSTER_SIZE) && ($fallback eq "" || $distance < $fallback_distance)} {
-                set fallback $leaf
-                set fallback_net $net
-                set fallback_distance $distance
-            }
-            # Next choice (CLOCK_REAL_LOADS = 1): the net that feeds the leaf
-            # buffer, which puts the SRAM's buffer beside the leaf buffer and
-            # its clock at about the leaf registers' arrival
-            set feed [[$leaf findITerm A] getNet]
-            if {$::env(CLOCK_REAL_LOADS) && [input_count $feed] < $::env(CTS_CLUSTER_SIZE) &&
-                ($beside eq "" || $distance < $beside_distance)} {
-                set beside $leaf
-                set beside_net $feed
-                set beside_distance $distance
-            }
-            set driver [$feed getFirstOutput]
-            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-            set parent [[[$driver getInst] findITerm A] getNet]
-            if {[input_count $parent] >= $::env(CTS_CLUSTER_SIZE)} continue
-            if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_parent $parent
-                set best_distance $distance
-            }
-        }
-        # Where every parent is full, the SRAM goes beside the nearest leaf
-        # buffer whose feeding net has room
-        if {$best eq "" && $beside ne ""} {
-            set best $beside
-            set best_parent $beside_net
-            set best_distance $beside_distance
-            puts "cts: [$inst getName] beside a leaf buffer, since no parent has room"
-        }
-        # Where that is full too, as on the small write tree with more
-        # registers, the SRAM goes on a leaf net with room: its clock then
-        # arrives one buffer after the leaf registers instead of before them.
-        if {$best eq "" && $fallback ne ""} {
-            set best $fallback
-            set best_parent $fallback_net
-            set best_distance $fallback_distance
-            puts "cts: [$inst getName] on a leaf net, since no parent has room"
-        }
-        if {$best eq ""} {
-            error "cts: no leaf buffer with room near [$inst getName]"
-        }
-
-        # Put the SRAM's own buffer just outside its keep-out, below or above the clock pin
-        set parent $best_parent
-        hang_sram $inst $pins $parent $sram_buffer
-        incr hung
-        puts [format "cts: %s hung on %s, %.0f um from leaf %s" [$inst getName] [$parent getName] [expr {$best_distance / double($dbu)}] [$best getName]]
-    }
+    # Put the SRAM's own buffer just outside its keep-out, below or above the clock pin
+    set parent $best_parent
+    hang_sram $inst $pins $parent $sram_buffer
+    incr hung
+    puts [format "cts: %s hung on %s, %.0f um from leaf %s" [$inst getName] [$parent getName] [expr {$best_distance / double($dbu)}] [$best getName]]
 }
 puts "cts: $hung SRAMs on the register tree"
 connect_supplies
@@ -735,9 +478,7 @@ report_insertion tree
 set mux_flops [get_cells {u_clock_mux_*.u_*_first u_clock_mux_*.u_*_second}]
 set_disable_timing $mux_flops
 set balance_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
-# A channel's chain counts as a branch of its own from its first repeater,
-# since the trunk nets are not to be touched
-set branch_names [concat [lmap net $branch_nets {$net getName}] $channel_feeds]
+set branch_names [lmap net $branch_nets {$net getName}]
 
 proc branch_load_arrivals {branch_names} {
     set arrivals [dict create]
@@ -836,9 +577,7 @@ check_endpoints
 
 # Report
 report_insertion repaired
-if {$::env(CLOCK_CHANNELS)} {
-    report_arrival_spread repaired clk_sample
-}
+report_arrival_spread repaired clk_sample
 report_slack repaired
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/5_cts_electrical.txt

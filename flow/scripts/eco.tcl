@@ -213,61 +213,35 @@ proc place_weak_drivers {margin slew} {
     }
 }
 
-# Size up SRAM pin buffers on the failing setup paths
-# Each SRAM output drives a buffer of its own just outside the macro's
-# keep-out (placement stage), fixed and kept from repair so that nothing moves
-# it or comes between pin and buffer; the resizer therefore cannot size it.
-# In the clean build of commit c75f2a3 the three reads that failed sign-off
-# each left their macro through such a sg13g2_buf_4 driving 124 to 439 fF of
-# wire to the bank mux (tm_read[13]: 0.684 ns of slew, 0.466 ns in the
-# buffer and 0.849 ns in the a22oi_1 behind it, -0.242 ns). Each pin buffer
-# on a path under the setup margin whose output slew is over the given
-# figure takes the next size of its family (buf_4, buf_8, buf_16), one step
-# a round, so that the next round's extraction judges the step. It is left
-# free for the legalization of the round and fixed again after it.
-proc size_pin_buffers {margin slew} {
+# Remove the buffers that drive nothing
+# The scan restitch of the placement stage leaves a buffer with no load where
+# placement had buffered a flop's output for the scan input of the next one
+# (58 buffers in signoff-11, place29492 to place32747). Removed at placement,
+# they changed the first global route enough to stop it with GRT-0232, so they
+# go here, where the round routes their input nets again. The tree builder's
+# dummy loads have no output net and stay. A buffer that fed only removed ones
+# goes in the next pass.
+proc remove_unloaded_buffers {} {
     set block [ord::get_db_block]
-    set done [dict create]
-    foreach path [failing_paths $margin 16] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $slew} {
+    set removed {}
+    set count -1
+    while {[llength $removed] != $count} {
+        set count [llength $removed]
+        foreach inst [$block getInsts] {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
                 continue
             }
-            set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL" || [dict exists $done [$inst getName]] || ![$inst isDoNotTouch]} {
+            set net [[$inst findITerm X] getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] ||
+                [llength [$net getITerms]] > 1} {
                 continue
             }
-            set input [[$inst findITerm A] getNet]
-            if {$input eq "NULL" || [$input getFirstOutput] eq "NULL" ||
-                ![[[[$input getFirstOutput] getInst] getMaster] isBlock]} {
-                continue
-            }
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(sg13g2_buf)_(\d+)$} $master -> family drive]} {
-                continue
-            }
-            set next [dict get {1 2 2 4 4 8 8 16 16 {}} $drive]
-            if {$next eq ""} {
-                puts "eco: pin buffer [$inst getName] already $master"
-                continue
-            }
-            dict set done [$inst getName] 1
-            set before [get_property $pin slew_max]
-            # The database refuses a new master for a kept instance (ODB-0368)
-            $inst setDoNotTouch 0
-            if {![$inst swapMaster [[ord::get_db] findMaster ${family}_$next]]} {
-                error "eco: [$inst getName] could not take ${family}_$next"
-            }
-            $inst setDoNotTouch 1
-            $inst setPlacementStatus PLACED
-            lappend ::eco_pin_buffers $inst
-            puts [format "eco: pin buffer %s from %s to %s_%s (slew %.3f ns) on the path to %s" \
-                [$inst getName] $master $family $next $before \
-                [get_full_name [get_property $path endpoint]]]
+            lappend removed [$inst getName]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
         }
     }
-    puts "eco: [dict size $done] SRAM pin buffers sized up"
+    puts "eco: [llength $removed] buffers that drive nothing removed: $removed"
 }
 
 # An output pin's max_capacitance in the slow library, in pF
@@ -469,12 +443,14 @@ proc eco_round {round} {
     # Repair slew, capacitance, setup and hold
     # Nets that the repair changes lose their extracted parasitics and are timed
     # without wires (EST-0027) until the block is extracted again at the end.
-    global_route -start_incremental
-    # Pin buffers first, while every net still has its extracted wire
-    set ::eco_pin_buffers {}
-    if {$::env(ECO_PIN_SIZING)} {
-        size_pin_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_PIN_SLEW)
-    }
+    # The router keeps the congestion report name that it is first given in the
+    # process and ignores a new one on -end_incremental, so one name is given
+    # here from the start and the round's copy is taken after the route. With
+    # no name at the first incremental start it wrote the report under a
+    # garbled name in the working folder.
+    set congestion_report $out/reports/8_eco_congestion.rpt
+    global_route -start_incremental -congestion_report_file $congestion_report
+    remove_unloaded_buffers
     buffer_sram_inputs $::env(ECO_PATH_BUFFER)
     # A new buffer's net has no wire until the round is routed, so the
     # resizer sizes it for no load: in the clean build of commit df095fe a
@@ -509,9 +485,6 @@ proc eco_round {round} {
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED
-    }
-    foreach inst $::eco_pin_buffers {
-        $inst setPlacementStatus FIRM
     }
     check_placement
     connect_supplies
@@ -614,7 +587,11 @@ proc eco_round {round} {
     puts "eco: round $round, $added cells added, $resized resized, $moved moved, $removed removed"
 
     # Route the changed nets globally
-    global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/8_eco_congestion_$round.rpt
+    file delete $congestion_report
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    if {[file exists $congestion_report]} {
+        file rename -force $congestion_report $out/reports/8_eco_congestion_$round.rpt
+    }
 
     # Route in detail and repair antennas
     # Untouched nets keep their wires, and the router's first three passes

@@ -31,8 +31,16 @@ report_slack placed
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router writes every later congestion report of the process under the
+# name given here and ignores the one given with -end_incremental, so the
+# final report's name is given here and the first route's copy is moved aside.
+set congestion_report $out/reports/6_grt_congestion.rpt
+file delete $congestion_report
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
-    -congestion_report_file $out/reports/6_grt_first_congestion.rpt
+    -congestion_report_file $congestion_report
+if {[file exists $congestion_report]} {
+    file rename -force $congestion_report $out/reports/6_grt_first_congestion.rpt
+}
 estimate_parasitics -global_routing
 report_slack first_routes
 
@@ -42,10 +50,13 @@ report_slack first_routes
 # changes, and the incremental route then takes up the nets that
 # legalization moved. Slew and capacitance are repaired once more after hold
 # repair, whose delay cells drive their whole net.
+# Both incremental routes may leave overflow, which the detailed router clears:
+# with the map reads registered at the pins, the first one stopped with
+# GRT-0232 on 45 gcells of overflow left by the first route (run t3).
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_setup $::env(SETUP_MARGIN) $::env(REPAIR_UTILIZATION) 1
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
@@ -54,16 +65,15 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 global_route -start_incremental
 detailed_placement
 check_placement
-# The second incremental route may leave overflow: with a Metal5 tie bar in
-# every row (commit 68ed4b2) the TM quad's slot kept five gcells of overflow
-# here and the route stopped with GRT-0232 (clean build of commit e7da2ea).
-# The detailed router clears such overflow; the report names what is left.
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/6_grt_congestion.rpt
+# With a Metal5 tie bar in every row (commit 68ed4b2) the TM quad's slot kept
+# five gcells of overflow after the second incremental route, which then
+# stopped with GRT-0232 (clean build of commit e7da2ea). The report names what
+# is left.
+file delete $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_insertion routed
-if {$::env(CLOCK_CHANNELS)} {
-    report_arrival_spread routed clk_sample
-}
+report_arrival_spread routed clk_sample
 report_slack routed
 
 # Check antennas

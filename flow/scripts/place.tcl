@@ -33,13 +33,12 @@ repair_tie_fanout sg13g2_tielo/L_LO
 # A map read has about 1 ns after the SRAM's clock-to-output for the bank mux
 # and wire. Left free, the placer drew the read registers toward the logic
 # they feed and global routing then detoured the mux outputs by up to 900 um.
-# The bank mux and the read registers, every cell from a channel macro's
-# outputs to the first flops, are held inside the channel. With
-# HOLD_BIST_COMPARE = 1 the BIST registers behind the macros, their compare and
-# the miss registers are held there too, so that only one miss bit a macro
-# leaves the channel. Each held register's tie cell follows it: left behind,
-# the tie nets crossed the inner macro row (42 of the 276 nets that crossed
-# the TM quad's inner row at global route).
+# Every cell from a channel macro's outputs to the first flops is held inside
+# the channel. The BIST registers behind the macros, their compare and the miss
+# registers are held there too, so that only one miss bit a macro leaves the
+# channel. Each held register's tie cell follows it: left behind, the tie nets
+# crossed the inner macro row (42 of the 276 nets that crossed the TM quad's
+# inner row at global route).
 proc forward_cone {nets} {
     set cells {}
     set flops {}
@@ -114,7 +113,7 @@ foreach {channel pattern} {north {u_tm_[ab]_(even|odd)} south {u_rm_[ab]_(even|o
     foreach flop $flops {
         if {![string match u_mbist_* [$flop getName]]} {
             lappend members $flop
-        } elseif {$::env(HOLD_BIST_COMPARE)} {
+        } else {
             lappend members $flop
             foreach iterm [$flop getITerms] {
                 if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {

@@ -38,14 +38,10 @@ setattr -set keep 1 t:RM_IHPSG13_* %ci1 {%ci1:+[Q]} {t:$*dff*} %i
 
 # Generic synthesis, flat
 # Leave FSM recoding off to keep the RTL encoding and names of every state register.
-# Adders take the parallel-prefix carry tree of SYNTH_ADDER_MAP, if set, in place of the ripple carry,
-# and SYNTH_BOOTH maps multipliers to Booth-encoded partial products.
+# Adders take the parallel-prefix carry tree of SYNTH_ADDER_MAP, if set, in place of the ripple carry.
 set synth_options {}
 if {[info exists ::env(SYNTH_ADDER_MAP)] && $::env(SYNTH_ADDER_MAP) ne ""} {
     lappend synth_options -extra-map $::env(SYNTH_ADDER_MAP)
-}
-if {[info exists ::env(SYNTH_BOOTH)] && $::env(SYNTH_BOOTH)} {
-    lappend synth_options -booth
 }
 synth -top $::env(DESIGN_NAME) -flatten -nofsm {*}$synth_options
 opt_clean -purge
