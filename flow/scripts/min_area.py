@@ -11,17 +11,18 @@ in the technology LEF. Pin access places such stacks by the thousand, and
 its own check leaves minimum area out.
 
 This script reads the routed DEF over the kit's LEFs, merges every shape of
-each named layer (wires, vias, special nets, cell and SRAM pins and
-obstructions), and takes each merged island that is under the layer's AREA
-and is made of routing alone (it touches no cell or SRAM geometry). For each
-it plans one rectangle of the island's width along the layer's preferred
+each named layer (wires, vias, special nets and the block's pins), and takes
+each merged island that is under the layer's AREA and is made of routing
+alone. The cells' and SRAMs' LEF pins are not read. For each island it
+plans one rectangle of the island's width along the layer's preferred
 direction, long enough to bring the island to the minimum area, and keeps
 the first position (centred, then flush with either end, then shifted in
 grid steps) whose rectangle keeps the layer's minimum spacing to every other
-island. Islands with no such position are written as unpatched, with the
-reason. The owning net of an island is the net of the via that stands
-inside it and has a pad on the layer, read from the DEF's NETS section
-(another net's via of other layers may stand at the same point).
+island and to the cell and SRAM obstructions (OBS) on the layer. Islands
+with no such position are written as unpatched, with the reason. The owning
+net of an island is the net of the via that stands inside it and has a pad
+on the layer, read from the DEF's NETS section (another net's via of other
+layers may stand at the same point).
 
 It then takes each notch of a merged polygon under the layer's spacing
 (two edges of one polygon closer than the spacing, as where the pads of two
@@ -111,6 +112,14 @@ def main():
     config.lef_files = lef_files
     config.read_lef_with_def = False
     config.produce_via_geometry = True
+
+    # Read the cells' and SRAMs' OBS from their LEF macros
+    # Every kit macro names a FOREIGN cell, for which the reader makes an
+    # empty placeholder unless told to build the LEF geometry. Pins stay off
+    # so that the islands are taken from the routing as before.
+    config.macro_resolution_mode = 1
+    config.produce_obstructions = True
+    config.produce_lef_pins = False
     layout = db.Layout()
     layout.read(def_file, options)
     top = layout.top_cell()
@@ -147,6 +156,17 @@ def main():
         scratch = layout.create_cell(f"min_area_{name}")
         store = layout.layer()
         scratch.shapes(store).insert(everything)
+
+        # Add the cell and SRAM obstructions as blocked metal
+        # The reader puts LEF OBS geometry on a layer of its own (Metal4.OBS),
+        # which the merge above leaves out. Patches must keep the spacing to
+        # it as to metal: a Metal4 patch of the clean build signoff-12 stood
+        # 0.155 um from an SRAM's OBS and failed the router check.
+        blocked = db.Region()
+        for index in layout.layer_indexes():
+            if layout.get_info(index).name == name + config.obstructions_suffix:
+                blocked += db.Region(top.begin_shapes_rec(index))
+        scratch.shapes(store).insert(blocked.merged())
 
         def near(rect):
             """The stored polygons closer to the rectangle than the spacing."""

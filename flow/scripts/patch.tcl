@@ -19,3 +19,29 @@ apply_min_area_plan $plan patch
 
 write_db $out/9_patch.odb
 puts "patch: wrote $out/9_patch.odb"
+
+# Check antennas on the patched block
+# A patch adds metal to its net's routing, which can take a net over its
+# antenna ratio. Any violation stops the stage, and make then removes the
+# written database.
+set antenna_report $out/reports/9_patch_antenna.txt
+file delete $antenna_report
+set violations [check_antennas -report_file $antenna_report]
+if {![string is integer -strict $violations] || ![file exists $antenna_report]} {
+    error "patch: antenna check gave no count or no report ($violations)"
+}
+set antenna_nets {}
+set file [open $antenna_report]
+foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+        lappend antenna_nets $name
+    }
+}
+close $file
+if {$violations != [llength $antenna_nets]} {
+    error "patch: antenna check counted $violations nets, its report names [llength $antenna_nets]"
+}
+if {$violations > 0} {
+    error "patch: $violations nets over their antenna ratio after the patches: $antenna_nets"
+}
+puts "patch: no antenna violation on the patched block"
