@@ -5,6 +5,10 @@ VIEW_NAME := $(VIEWS)/$(DESIGN_NAME)
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
+# Sign-off run whose figures the read-back must match
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+export SIGNOFF_OUT
+
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export VIEW_CLOCK_PORTS := clk_sample clk_write scan_clk
 
@@ -43,10 +47,17 @@ $(VIEW_NAME)_%.sdc: $(VIEW_NAME)_slow.spef $(VIEW_NAME)_fast.spef $(BUILD_DIR)/f
 	@mkdir -p $(LOGS)
 	VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(LOGS)/views_sdc_$*.log
 
+# Stamp the sign-off report that the netlist's slack must match
+# The stamp follows the report's content and SIGNOFF_OUT, so that a new run
+# or another folder reads the views back again. A missing report is left to
+# the check, which fails with the report's path.
+$(VIEWS)/signoff.stamp: FORCE
+	$(call stamp,/dev/null $(wildcard $(SIGNOFF_OUT)/report.json),SIGNOFF_OUT)
+
 # Read every view back
 # The power netlist goes to netgen, which reads it for LVS, and its log
 # keeps the notes on every unconnected output.
-$(VIEWS)/readback.ok: $(VIEW_FILES) flow/scripts/views_check.tcl flow/scripts/views_netgen.tcl
+$(VIEWS)/readback.ok: $(VIEW_FILES) $(VIEWS)/signoff.stamp flow/scripts/views_check.tcl flow/scripts/views_netgen.tcl
 	@mkdir -p $(LOGS)
 	@rm -f $@
 	VIEW_CHECK=abstract $(OPENROAD) flow/scripts/views_check.tcl 2>&1 | tee $(LOGS)/views_check_abstract.log

@@ -49,5 +49,23 @@ foreach {clock limit} $limits {
     puts [format "check_clock_tree: %-4s %s, %d sinks, insertion %.3f to %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" \
         $verdict $clock $sinks $earliest $latest $insertion_limit $skew $skew_limit]
 }
+
+# Print the spread without derates, for information
+# A tree builder reports skew so, as the latest minus the earliest sink arrival at the slow corner. The
+# limits above apply to the derated arrivals, which is the stricter reading.
+unset_timing_derate
+foreach clock [dict keys $limits] {
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -digits 3
+    set report [sta::redirect_string_end]
+    set section [lindex [regexp -inline {rise -> rise\n(.*?)\n\n} $report] 1]
+    if {![regexp {\n\s+([-\d.]+)\s+([-\d.]+) latency} $section -> earliest latest]} {
+        puts "check_clock_tree: FAIL $clock, no latency report without derates to read"
+        incr failures
+        continue
+    }
+    puts [format "check_clock_tree: info %s without derates, insertion %.3f to %.3f ns, spread %.3f ns" \
+        $clock $earliest $latest [expr {$latest - $earliest}]]
+}
 puts "check_clock_tree: [expr {[dict size $limits] - $failures}] of [dict size $limits] domains within their limits"
 exit [expr {$failures > 0}]

@@ -343,8 +343,64 @@ if {$check eq "abstract"} {
 
 } elseif {$check eq "netlist"} {
 
-    # Read the netlist at every corner
+    # Read the sign-off figures of the mode
+    # They are read before the netlist, so that a missing or unreadable
+    # report fails at once. report.json names each corner as the kit's
+    # Liberty files end (slow_1p08V_125C), so the corner is found by prefix.
     set mode $::env(VIEW_MODE)
+    set report $::env(SIGNOFF_OUT)/report.json
+    if {![file exists $report]} {
+        error "views: no sign-off figures, $report is missing"
+    }
+    set reader {
+import json, math, sys
+report = json.load(open(sys.argv[1]))
+for name, value in report["figures"].items():
+    if name.startswith(("setup_slack_" + sys.argv[2] + "_", "hold_slack_" + sys.argv[2] + "_")):
+        if not math.isfinite(float(value)):
+            raise ValueError(name + " is " + str(value))
+        print("figure", name, repr(float(value)))
+for name, digest in report.get("inputs", {}).items():
+    if name.endswith("final.odb"):
+        print("database", digest)
+}
+    if {[catch {exec python3 -c $reader $report $mode} text]} {
+        error "views: cannot read the sign-off figures in $report ([lindex [split $text \n] end])"
+    }
+    set figures [dict create]
+    set digests {}
+    foreach line [split $text \n] {
+        switch [lindex $line 0] {
+            figure {dict set figures [lindex $line 1] [lindex $line 2]}
+            database {lappend digests [lindex $line 1]}
+        }
+    }
+    foreach corner $corners {
+        foreach delay {max min} kind {setup hold} {
+            set names [dict keys $figures ${kind}_slack_${mode}_${corner}_*_ns]
+            if {[llength $names] != 1} {
+                error "views: $report has [llength $names] $kind slack figures for $mode mode at the $corner corner"
+            }
+            set name [lindex $names 0]
+            set signoff($corner,$delay) [dict get $figures $name]
+            regexp "^${kind}_slack_${mode}_(.*)_ns\$" $name -> signoff_corner($corner)
+        }
+    }
+
+    # Check that sign-off timed this database
+    # A run with --only can list no inputs, and then no database is compared.
+    set digest [lindex [exec sha256sum $out/final.odb] 0]
+    if {[llength $digests] > 1} {
+        error "views: $report names [llength $digests] final databases"
+    } elseif {[llength $digests] && $digest ne [lindex $digests 0]} {
+        error "views: the sign-off figures in $report are of another database than $out/final.odb"
+    } elseif {[llength $digests]} {
+        puts "views: read the $mode sign-off figures of this final.odb from $report"
+    } else {
+        puts "views: read the $mode sign-off figures from $report, which lists no database to compare"
+    }
+
+    # Read the netlist at every corner
     define_corners {*}$corners
     read_lef $::env(TECH_LEF)
     read_lef $::env(CELL_LEF)
@@ -411,6 +467,56 @@ if {$check eq "abstract"} {
         }
         puts [format "views: %s mode at the %s corner, worst setup slack %.3f ns, worst hold slack %.3f ns" \
             $mode $corner $slack(max) $slack(min)]
+    }
+
+    # Drive the clock ports as sign-off does
+    # The exported constraints leave the clock ports undriven for the chip's
+    # own tree. Sign-off drives them with the cell of every other input, and
+    # that cell's delay moves any budget referenced to a clock pin (bist_start
+    # in shift mode), so the cell is put back before the comparison.
+    set file [open $views/${design}_$mode.sdc]
+    set text [read $file]
+    close $file
+    set drivers {}
+    foreach {- cell pin} [regexp -all -inline {set_driving_cell -lib_cell (\S+) -pin \{?([^\s\}]+)\}?} $text] {
+        lappend drivers [list $cell $pin]
+    }
+    set drivers [lsort -unique $drivers]
+    if {[llength $drivers] != 1} {
+        error "views: ${design}_$mode.sdc drives its inputs with [llength $drivers] cells, not one"
+    }
+    lassign [lindex $drivers 0] cell pin
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set clock_ports [lsort -unique $clock_ports]
+    set_driving_cell -lib_cell $cell -pin $pin [get_ports $clock_ports]
+    puts "views: drove [join $clock_ports {, }] with $cell as at sign-off"
+
+    # Compare with sign-off
+    # With the same Liberty and parasitics the two agree to a few picoseconds,
+    # so more than 20 ps means that they read different inputs.
+    foreach corner $corners {
+        foreach delay {max min} kind {setup hold} {
+            set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1]
+            if {![llength $paths]} {
+                continue
+            }
+            set driven [get_property [lindex $paths 0] slack]
+            set difference [expr {1000.0 * abs($driven - $signoff($corner,$delay))}]
+            set both [format "%.4f ns read back, %.4f ns at sign-off (%s)" \
+                $driven $signoff($corner,$delay) $signoff_corner($corner)]
+            if {$difference > 20.0} {
+                problem [format "%s mode %s slack at the %s corner differs from sign-off by %.1f ps: %s" \
+                    $mode $kind $corner $difference $both]
+            } else {
+                puts [format "views: %s mode %s slack at the %s corner agrees with sign-off within %.1f ps: %s" \
+                    $mode $kind $corner $difference $both]
+            }
+        }
     }
 
 } else {

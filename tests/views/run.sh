@@ -14,6 +14,8 @@ command -v netgen > /dev/null || { echo "views: FAIL no netgen on PATH"; exit 1;
 VIEWS="$BUILD_DIR/views"
 WORK="${OWNCHECK_DIR:-build/owncheck}/views"
 [ -f "$VIEWS/readback.ok" ] || { echo "views: FAIL no views in $VIEWS that read back; run 'make views' first"; exit 1; }
+[ -f "${SIGNOFF_OUT:-}/report.json" ] || { echo "views: FAIL no sign-off report in '${SIGNOFF_OUT:-}'"; exit 1; }
+command -v python3 > /dev/null || { echo "views: FAIL no python3 on PATH"; exit 1; }
 rm -rf "$WORK"
 mkdir -p "$WORK"
 
@@ -29,6 +31,35 @@ views_folder() {
     rm "$folder/views/$3"
     cp "$2" "$folder/views/$3"
   fi
+  echo "$folder"
+}
+
+# Build a sign-off folder from the good report, with figures moved by a file of offsets
+# or with another database's digest, or from a given report
+signoff_folder() {
+  local folder="$WORK/$1/signoff"
+  mkdir -p "$folder"
+  case $2 in
+    offsets|database)
+      python3 - "$SIGNOFF_OUT/report.json" "$folder/report.json" "$2" "${3:-}" <<'EOF'
+import json, sys
+source, target, change, offsets = sys.argv[1:]
+report = json.load(open(source))
+if change == "offsets":
+    for line in open(offsets):
+        if line.strip():
+            name, offset = line.split()
+            report["figures"][name] += float(offset)
+else:
+    inputs = report.setdefault("inputs", {})
+    for name in [name for name in inputs if name.endswith("final.odb")]:
+        del inputs[name]
+    inputs["build/kamacite_ssw/final.odb"] = "0" * 64
+json.dump(report, open(target, "w"), indent=1)
+EOF
+      ;;
+    *) cp "$2" "$folder/report.json" ;;
+  esac
   echo "$folder"
 }
 
@@ -100,6 +131,24 @@ expect fail model_truncated "cannot read" \
 echo "views: checking the constraints on the netlist"
 expect fail netlist_stale_sdc "unmatched names: 1" \
   "$(views_folder netlist_stale_sdc "$WORK/stale.sdc" "${DESIGN}_func.sdc")" env VIEW_CHECK=netlist VIEW_MODE=func "${CHECK[@]}"
+
+# Slack of the netlist against sign-off
+# Every case but the good one and the moved figure fails on the report,
+# before the netlist is read.
+echo "views: checking the netlist's slack against sign-off in $SIGNOFF_OUT"
+netlist=(env VIEW_CHECK=netlist VIEW_MODE=func "${CHECK[@]}")
+expect pass netlist_good "func mode setup slack at the slow corner agrees with sign-off" \
+  "$(views_folder netlist_good)" "${netlist[@]}"
+expect fail netlist_signoff_50ps "func mode setup slack at the slow corner differs from sign-off" \
+  "$(views_folder netlist_signoff_50ps)" env SIGNOFF_OUT="$(signoff_folder netlist_signoff_50ps offsets "$CASES/views_signoff_50ps.tsv")" "${netlist[@]}"
+expect fail netlist_signoff_truncated "cannot read the sign-off figures" \
+  "$(views_folder netlist_signoff_truncated)" env SIGNOFF_OUT="$(signoff_folder netlist_signoff_truncated "$CASES/views_signoff_truncated.json")" "${netlist[@]}"
+expect fail netlist_signoff_no_slack "has 0 setup slack figures for func mode at the slow corner" \
+  "$(views_folder netlist_signoff_no_slack)" env SIGNOFF_OUT="$(signoff_folder netlist_signoff_no_slack "$CASES/views_signoff_no_slack.json")" "${netlist[@]}"
+expect fail netlist_signoff_other_database "are of another database" \
+  "$(views_folder netlist_signoff_other_database)" env SIGNOFF_OUT="$(signoff_folder netlist_signoff_other_database database)" "${netlist[@]}"
+expect fail netlist_signoff_missing "no sign-off figures" \
+  "$(views_folder netlist_signoff_missing)" env SIGNOFF_OUT="$WORK/netlist_signoff_missing/signoff" "${netlist[@]}"
 
 # Power netlist
 # netgen stops with a crash on a cut-off netlist, after it has started on
