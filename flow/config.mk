@@ -116,9 +116,6 @@ export LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal
 export ROUTE_SETUP_MARGIN = 0.3
 export ROUTE_HOLD_MARGIN = 0.15
 # Longest wire that repair leaves unbuffered on the global routes, in um
-# Legalize the buffers of the pre-route repair before the first global route
-# (1), or not (0, the flow of record)
-export GRT_LEGALIZE_FIRST = 0
 export MAX_WIRE_LENGTH  = 1000
 export GRT_ITERATIONS   = 15
 export ANTENNA_ITERATIONS = 5

@@ -16,13 +16,12 @@ repair_setup $::env(ROUTE_SETUP_MARGIN) $::env(REPAIR_UTILIZATION)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_utilization $::env(REPAIR_UTILIZATION)
 repair_design
-# Legalize the new buffers before the first route (GRT_LEGALIZE_FIRST = 1):
-# unlegalized, hold buffers of the SRAM input nets stood on a macro in trial
-# ch4, and the first route ran those nets through blocked gcells. Off in the
-# flow of record.
-if {$::env(GRT_LEGALIZE_FIRST)} {
-    detailed_placement
-}
+# Legalize the new buffers before the first route
+# Unlegalized, 188 new or moved cells stood off their rows and 14 hold buffers
+# on a macro at the first route of signoff-11's flow, which then ran their
+# nets through blocked gcells. Legalized first, the route left 29 gcells of
+# overflow where it had left 45 (runs t4 and t3).
+detailed_placement
 report_slack placed
 
 # Route

@@ -205,6 +205,14 @@ mapped every adder to a Kogge-Stone carry tree (commit `c3dfeb4`, for the CORDIC
 `signoff-3`), which gives 58,254 logic cells. The outline is now set in `flow/config.mk` (`CORE_SIZE`), so
 it stays the same whatever synthesis gives.
 
+Two RTL changes followed for release 1.2, both in commit `cc82ffe`. Each map macro's read data is now
+registered beside its pins and the bank mux takes the next cycle, because the single-cycle read missed
+setup by 0.242 ns once the tree clocked the read registers on time (slack report of `signoff-12`,
+`tm_read[13]`). The harmonic identifier forms its two 32-bit phase sums ahead of the fetch slot in 16-bit
+halves, because the single adder missed by 0.201 ns under the kit's standard-cell Liberty (run `lib-1`,
+`harm_phase[31]`). Synthesis then gives 58,332 logic cells, and the bench, coverage and mutants pass
+unchanged (run `fn-2`).
+
 ## Open items
 
 Every miss stands in `signoff/pending`, one row each with its figure and cause, those of the project's own
