@@ -34,9 +34,9 @@ repair_tie_fanout sg13g2_tielo/L_LO
 # and wire. Left free, the placer drew the read registers toward the logic
 # they feed and global routing then detoured the mux outputs by up to 900 um.
 # Every cell from a channel macro's outputs to the first flops is held inside
-# the channel. The BIST registers behind the macros, their compare and the miss
-# registers are held there too, so that only one miss bit a macro leaves the
-# channel. Each held register's tie cell follows it: left behind, the tie nets
+# the channel, and so is the logic behind the pin and BIST registers up to the
+# next flops (the bank mux and read registers, the BIST compare and miss
+# registers), so that only one miss bit a macro leaves the channel. Each held register's tie cell follows it: left behind, the tie nets
 # crossed the inner macro row (42 of the 276 nets that crossed the TM quad's
 # inner row at global route).
 proc forward_cone {nets} {
@@ -109,20 +109,24 @@ foreach {channel pattern} {north {u_tm_[ab]_(even|odd)} south {u_rm_[ab]_(even|o
     }
     lassign [forward_cone $outputs] cells flops
     set members $cells
+    # The map macros' pin registers are the BIST's too, since synthesis merges
+    # the two (tm_dout_q, rm_dout_q). Left out, their bank mux and the BIST
+    # compare went free, and 48 wires a macro left the channel, which the
+    # detailed router could not clear (124 violations after 20 iterations,
+    # run t4).
     set bist_outputs {}
     foreach flop $flops {
-        if {![string match u_mbist_* [$flop getName]]} {
-            lappend members $flop
-        } else {
-            lappend members $flop
-            foreach iterm [$flop getITerms] {
-                if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-                    lappend bist_outputs [$iterm getNet]
-                }
+        lappend members $flop
+        if {![regexp {^u_mbist_|\.(tm|rm)_dout_q\[} [$flop getName]]} {
+            continue
+        }
+        foreach iterm [$flop getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                lappend bist_outputs [$iterm getNet]
             }
         }
     }
-    # The compare behind the BIST registers, up to the miss registers
+    # The compare and the bank mux behind them, up to the miss and read registers
     if {[llength $bist_outputs]} {
         lassign [forward_cone $bist_outputs] cells flops
         lappend members {*}$cells {*}$flops
