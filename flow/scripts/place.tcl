@@ -117,7 +117,7 @@ foreach {channel pattern} {north {u_tm_[ab]_(even|odd)} south {u_rm_[ab]_(even|o
     set bist_outputs {}
     foreach flop $flops {
         lappend members $flop
-        if {![regexp {^u_mbist_|\.(tm|rm)_dout_q\[} [$flop getName]]} {
+        if {![regexp {^u_mbist_|\.(tm|rm)_dout_q} [$flop getName]]} {
             continue
         }
         foreach iterm [$flop getITerms] {
