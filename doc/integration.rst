@@ -469,7 +469,11 @@ Hand-off views
 ``make views`` builds the views from the final stage's database and GDS in ``build/kamacite_ssw/views``,
 and it runs the final stage first if any input of the flow has changed. It then reads every view back
 (the abstract, the models, the netlist in each mode and the power netlist in netgen) and writes
-``readback.ok`` only if all of them pass.
+``readback.ok`` only if all of them pass. The netlist's read-back with the SPEF and the exported SDC must
+give the sign-off run's worst setup and hold slack in both modes at every corner within 20 ps, so run
+``make views`` after a sign-off run whose folder ``SIGNOFF_OUT`` names (``make signoff`` does both). The
+views and sign-off read the kit's standard-cell Liberty in place. A timer that reads another revision of it
+will not see the same slack.
 
 .. list-table::
    :header-rows: 1

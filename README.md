@@ -148,21 +148,18 @@ The flow stages run from the repository root and write to `build/kamacite_ssw/`:
     make patch          # a patch on each routed island under the minimum area, 9_patch.odb
     make final          # fill, overlapping TopVia1 arrays taken off, final.odb, the final netlist and final.gds
     make signoff        # everything above, then signoff run, every own check below and the views
-    make views          # hand-off views of the final block in build/kamacite_ssw/views, each read back
+    make views          # hand-off views of the final block in build/kamacite_ssw/views, each read back and
+                        # its slack compared with the sign-off run in SIGNOFF_OUT
 
 Each stage runs again only when the content of its inputs or settings changes. The thread count is fixed
 (`THREADS` and `ROUTE_THREADS` in `flow/config.mk`), so a run repeats exactly.
 
-`TRUNK_WIDEN` (on) widens the sample trunk's narrow pin-access pieces after the patch stage. Two
-switches are off and turn on the changes of `signoff-12` and `pb-1`: `CLOCK_REAL_LOADS=1` in
-`flow/config.mk` (the tree builder's dummy loads no longer count as tree loads, SRAMs hang beside a leaf
-buffer) and `ECO_PIN_SIZING=1` in `flow/eco.mk` (SRAM pin buffers on failing reads sized up in the repair
-stage). Three further switches in `flow/config.mk` are off and turn on a trial's changes:
-`CLOCK_CHANNELS=1` (a clock tree for each macro channel), `SRAM_HANG_BY_ARRIVAL=1` (SRAM clocks hung by
-arrival) and `GRT_LEGALIZE_FIRST=1` (legalizing the pre-route repair's buffers before the first global
-route), for example `make final CLOCK_CHANNELS=1 SRAM_HANG_BY_ARRIVAL=1 GRT_LEGALIZE_FIRST=1` in a copy of the
-repository with a build folder of its own, as the trials ran (record "Channel clock trees for the routed
-skew").
+The flow has no trial switches. The changes that earlier trials put behind switches are either part of
+every build (the tree stage's handling of the tree builder's dummy loads and of the SRAM clocks, the trunk
+widening after the patch stage, legalization before the first global route, the BIST compare held in the
+channels) or removed with their code (channel clock trees, SRAM clocks hung by arrival, SRAM pin buffers
+sized in the repair stage, Booth multipliers). The records in `runs/` keep those trials' figures and name
+the commits that held the code.
 
 The project's own checks cover what `signoff` does not:
 
@@ -179,9 +176,13 @@ The project's own checks cover what `signoff` does not:
     make check-clock-trunk-current  # each piece of the sample-clock trunk, its rule, width and current
     make test-power-grid    # the two grid scripts on small good and bad cases in tests/cases
     make test-wire-turns    # the repair stage's wire rewrite on a good case and on a broken encoder, which must stop
+    make test-trunk-widen   # the trunk widening on pieces that fit centred, fit shifted, or have no room and must stop
+    make test-min-area      # a minimum-area patch beside a macro obstruction, which must keep its spacing
+    make test-patch-antenna # the patch stage's antenna check on a good block and on one that must stop
     make test-views         # the view read-back on the good views, which must pass, and on broken ones (truncated
                             # files in tests/cases; abstracts with a TopMetal2 shape, a missing tap, a covered pin
-                            # or an open layer; a stale SDC), each of which must fail
+                            # or an open layer; a stale SDC; sign-off figures 50 ps apart, truncated, without
+                            # slack or of another database), each of which must fail
     make unit-count         # cells by unit, with the hierarchy kept
 
 `make signoff` writes signoff's folder to `build/kamacite_ssw/signoff` (`SIGNOFF_OUT`), passes it and its
