@@ -169,13 +169,26 @@ def main():
         scratch.shapes(store).insert(blocked.merged())
 
         def near(rect):
-            """The stored polygons closer to the rectangle than the spacing."""
+            """The stored polygons closer to the rectangle than the spacing.
+
+            The kit's deck measures Mn.b Euclidean, so a polygon that lies only
+            off a corner of the rectangle is near when its distance to that
+            corner is under the spacing, not when it enters the enlarged box.
+            A square probe rejected every patch of an island in the clean
+            build signoff-13 whose neighbour's corner stood 0.185 um across and
+            0.130 um down, 0.226 um away.
+            """
             probe = rect.enlarged(space - 1, space - 1)
+            across = db.Region(rect.enlarged(space - 1, 0)) + db.Region(rect.enlarged(0, space - 1))
             query = scratch.begin_shapes_rec_touching(store, probe)
             found = []
             while not query.at_end():
                 polygon = query.shape().polygon
-                if not (db.Region(polygon) & db.Region(probe)).is_empty():
+                shape = db.Region(polygon)
+                if not (shape & across).is_empty():
+                    found.append(polygon)
+                elif not (shape & db.Region(probe)).is_empty() and \
+                        not db.Region(rect).separation_check(shape, space, False, db.Metrics.Euclidian).is_empty():
                     found.append(polygon)
                 query.next()
             return found
