@@ -281,10 +281,12 @@ proc lib_max_capacitance {cell_name pin_name} {
 # left them, its rebuffering failing on them (RSZ-0075). Each driver over
 # its limit after repair_design takes the smallest size of its family (the
 # same name with another drive suffix, the same pins) whose limit covers
-# the load with the slew margin, among the cells not kept out.
+# the load with the slew margin, among the cells not kept out. Where no size
+# holds the load, a buffer of ECO_PATH_BUFFER beside the driver takes the net.
 proc resize_cap_violators {margin} {
     set block [ord::get_db_block]
     set count 0
+    set buffered 0
     foreach violator [check_violators -max_capacitance] {
         lassign $violator inst_name pin_name limit load
         set inst [db_inst $inst_name]
@@ -312,7 +314,21 @@ proc resize_cap_violators {margin} {
             }
         }
         if {$best eq ""} {
-            puts "eco: $inst_name ($master) over its capacitance limit, no larger size holds [format %.3f $load]"
+            # No size holds the load: a buffer beside the driver takes the
+            # wire. The first level of the TM bank mux (an a22oi_1, the kit's
+            # only size) drove 382 fF and a 4.9 ns slew over a 1,577 um route
+            # in the clean build signoff-13, after repair_design had left it,
+            # and failed sign-off's capacitance and slew checks.
+            set iterm [$inst findITerm $pin_name]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "eco: $inst_name/$pin_name is over its capacitance limit but has no net"
+            }
+            set name "[regsub -all {[^A-Za-z0-9_]} $inst_name _]_cap_buffer"
+            split_net $net $iterm $::env(ECO_PATH_BUFFER) $name
+            puts [format "eco: %s (%s) over its capacitance limit, no larger size holds %.3f; buffered with %s" \
+                $inst_name $master $load $::env(ECO_PATH_BUFFER)]
+            incr buffered
             continue
         }
         set new_master [[ord::get_db] findMaster [lindex $best 1]]
@@ -322,7 +338,7 @@ proc resize_cap_violators {margin} {
         puts [format "eco: resized %s from %s to %s (load %.3f, limit %.3f)" $inst_name $master [lindex $best 1] $load $limit]
         incr count
     }
-    puts "eco: $count drivers resized for capacitance"
+    puts "eco: $count drivers resized and $buffered buffered for capacitance"
 }
 
 # Buffer SRAM inputs with slow edges at their pins
