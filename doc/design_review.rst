@@ -143,3 +143,83 @@ Second review
      - The sender keeps each accepted word until it is acknowledged and repeats it once the crossing is idle
        after the reset. A tagged write-reset notice tells the processor to restore the write-domain registers.
      - ``reset_write``
+
+Implementation faults
+---------------------
+
+These faults were found in the runs of the routed block rather than by review. Each row names the run or
+the test that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The map read from the macro's pins through the pin buffer, the slot and the bank mux into the read
+       register fits one cycle only while the read register's clock arrives late. Clocked on time, the TM
+       reads missed setup by up to 0.242 ns.
+     - Serious
+     - Each map macro's word is registered beside its pins, and the bank mux takes the next cycle. The
+       read returns move one cycle later.
+     - ``signoff-14`` (``scripts/map_read_slack.tcl`` on its final database); bench, coverage and mutants
+       of run ``fn-2`` and of the sign-off run of ``signoff-14``
+   * - I2
+     - The trunk widening after the patch stage laid wide pieces without looking at other nets' wires, and
+       two of six broke the Metal2 spacing rules (M2.b, M2.e).
+     - Serious
+     - Each piece is checked against every other shape on its layer at the kit's spacing for its width,
+       shifted sideways while it still covers the narrow piece, and the stage stops where none fits.
+     - ``make test-trunk-widen``; run ``tw-3`` on the patch database of ``signoff-12``; DRC of
+       ``signoff-14``
+   * - I3
+     - A Metal4 minimum-area patch of the patch stage stood 0.155 um from an SRAM's obstruction, where
+       0.21 um is needed. The patch script read the macros' LEF without their geometry.
+     - Serious
+     - The patch script builds the macros' obstructions and keeps its patches clear of them.
+     - ``make test-min-area``; run ``ma-1``; routing check of ``signoff-14``
+   * - I4
+     - The repair stage read about 0.2 ns more setup violation than sign-off on the same block, so it
+       steered by a figure that sign-off did not share. Sign-off read an older revision of the
+       standard-cell Liberty than the kit's.
+     - Serious
+     - Sign-off reads the kit's standard-cell Liberty in place, the one that the flow and the views read.
+       The phase sums of the harmonic identifier, which missed setup under it, are formed ahead in halves.
+     - Runs ``lib-1`` and ``lib-2``; the repair stage's last extracted figures against sign-off's in
+       ``signoff-14``
+   * - I5
+     - The views' read-back of the netlist, SPEF and SDC gave a worst setup slack 0.21 ns below
+       sign-off's, which a chip's timer would take for a failing block.
+     - Serious
+     - With the same Liberty the two agree. The view check compares its read-back with the sign-off run's
+       figures in both modes at every corner and fails beyond 20 ps.
+     - ``make test-views``; the views of ``signoff-14``
+   * - I6
+     - About 60 buffers of the final netlist drive nothing. The scan restitch leaves the buffers that
+       placement put on a flop's scan input without a load.
+     - Minor
+     - The repair stage removes every buffer that drives nothing before its first round and routes the
+       input nets again.
+     - Probe on the route database of ``signoff-11`` (66 removed, slack unchanged); the repair stage of
+       ``signoff-14``
+   * - I7
+     - The patch stage left a Metal2 island under the minimum area, which failed sign-off's routing check:
+       its patch script took any shape within the spacing's square around a patch for a conflict, where the
+       kit's deck measures Euclidean, and so rejected a patch whose neighbour's corner stood 0.226 um away.
+     - Serious
+     - A shape that lies only off a corner of the patch is a conflict only when its Euclidean distance is
+       under the spacing.
+     - ``make test-min-area`` (one island that must be patched, one that must be left); routing check of
+       ``signoff-14``
+   * - I8
+     - The first level of a TM bank mux, an ``sg13g2_a22oi_1`` with no larger size, drove 382 fF over a
+       1,577 um route. The repair stage reported it in every round without a change, and sign-off's
+       capacitance and slew checks failed.
+     - Serious
+     - A driver over its capacitance limit that has no larger size gets a ``sg13g2_buf_4`` beside it,
+       which takes the net.
+     - Electrical check of ``signoff-14``

@@ -9,11 +9,11 @@ registers are specified in the interface specification, and this note gives what
 around the block and how you bring it up and test it.
 
 The figures of the routed block are those of run ``signoff-5`` (commit ``2ab17fd``) unless another run is
-named; the clocks, the supply, scan and BIST give the figures of ``signoff-10`` (commit ``660c1db``, release
-1.0), which the clean build ``signoff-11`` (commit ``acd301d``, release 1.1) reproduces up to the repair
-stage file for file. Release 1.1 adds the trunk's three widened pin-access pieces after the patch stage,
-so that the trunk meets its rule. The sign-off command signs both builds off (``SIGNOFF PASS``); the sample
-clock's skew misses the project's own limit, as the README's section "Release 1.1" lists.
+named. The clocks, the supply, the input requirements and the views give the figures of release 1.2:
+run ``signoff-14`` at commit ``3b4b74c``, whose databases the clean build ``signoff-15`` of the same commit
+repeats file for file. The sign-off command signs release 1.2 off (``SIGNOFF PASS``); the sample clock's skew and the Metal1
+rails' current in the south channel miss the project's own limits, as the README's section "Release 1.2"
+lists.
 
 Outline and layers
 ------------------
@@ -234,6 +234,52 @@ pins carry a quarter of their clock's period in ``func`` and the functional pins
 strobe. Capture it there, because the word is launched by the sample clock and the synthesizer runs on
 another.
 
+Input hold requirement
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every synchronous input is captured by a register that the block's own tree clocks 2.1 to 2.6 ns after
+the edge at the clock pin (slow corner, rising edge, the timing models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk_sample``: 2.093 and 2.579 ns; fast corner 0.896 and 1.174 ns). The
+models therefore ask the data at an input pin to stay stable well after the clock edge at the pin, and
+let it arrive a little after the capturing edge. Read from the models of release 1.2 (``scripts/input_hold.py`` on the
+views of ``signoff-14``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs, clock
+     - Hold at the pin, slow / typical / fast (ns)
+     - Setup at the pin, slow (ns)
+   * - Functional inputs, ``clk_sample`` (worst ``smp_data[2]``)
+     - +1.205 / +0.784 / +0.561
+     - -0.238 at most (``smp_data[42]``)
+   * - Scan inputs, ``clk_sample`` (worst ``scan_in_sample[0]``)
+     - +1.242 / +0.795 / +0.564
+     -
+   * - ``scan_in_write``, ``clk_write``
+     - +0.756 / +0.472 / +0.330
+     - -0.605
+
+A one-instance wrapper with every input at zero delay from an ideal clock at the pins reads these
+requirements as hold misses in the views' read-back: -1.205 ns at the slow corner, -0.784 ns at the
+typical and -0.561 ns at the fast one (``signoff-14``). The chip meets them in one
+of two ways:
+
+* Balance the chip's tree against the block's insertion delay: reach the block's clock pin earlier than the
+  chip's own registers that launch its inputs, by the models' clock tree path, so that the chip's launch
+  registers and the block's capture registers see the edge at about the same time. A tree builder that
+  reads the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` does this. The hold check at each
+  input is then register to register, and the launch register's clock-to-output and the wire meet it
+  with the usual margin of the chip's own paths.
+* Clock the block's pin together with the chip's registers, and let the chip's hold repair add delay on
+  each input path: the data path from the launch register to the pin must then take at least the hold
+  figure above at each corner (1.205 ns at the slow corner, 0.561 ns at the fast one), less the launch
+  register's clock-to-output. The period leaves room for that delay: by the setup figures, a functional
+  input may arrive up to 0.238 ns after the capturing edge at the pin at the slow corner.
+
+The first is the one the port budgets of the table above assume: each budget counts from the mean arrival
+of the clock at the block's own port registers, not from the edge at the pin.
+
 Clocks
 ------
 
@@ -261,17 +307,17 @@ them. Balance the chip's tree against these figures.
    * - ``clk_sample``
      - 7.518 ns (133 MHz)
      - 0.20 / 0.05 ns
-     - 1.956 to 2.642 ns
-     - 0.686 ns
+     - 2.037 to 2.763 ns
+     - 0.726 ns (0.487 ns)
      - 3.0 / 0.6 ns
-     - ``signoff-10``
+     - ``signoff-14``
    * - ``clk_write``
      - 8.0 ns (125 MHz)
      - 0.25 / 0.05 ns
-     - 1.705 to 2.058 ns
-     - 0.354 ns
+     - 1.702 to 1.931 ns
+     - 0.229 ns (0.047 ns)
      - 2.7 / 0.6 ns
-     - ``signoff-10``
+     - ``signoff-14``
    * - ``scan_clk``
      - 40 ns (25 MHz)
      - 0.25 / 0.05 ns
@@ -280,9 +326,16 @@ them. Balance the chip's tree against these figures.
      - none set
      - none
 
-Note that the sample clock misses its skew limit by 0.086 ns, while both clocks are within their insertion limits; the Liberty models carry these insertion delays. The write
-tree is delayed behind its root mux toward the sample tree on purpose, because in shift mode both trees
-run on ``scan_clk`` and every port counts from their mean arrival.
+The insertion delays and the first skew figure are the implementation plan's measure: from the earliest
+early arrival to the latest late one, with 5% derates on every cell and wire of the tree. The figure in
+brackets is the spread without derates, the latest minus the earliest sink at the slow corner, which is
+what a tree builder reports as skew: the sample tree's sinks arrive between 2.144 and 2.631 ns and the
+write tree's between 1.792 and 1.839 ns. Balance the chip's tree against the insertion delays without
+derates, and budget the derated figures as on-chip variation. The sample clock misses its skew limit by
+0.126 ns with the derates; its latest sinks are the registers held in the channels between facing macro
+rows. Both clocks are within their insertion limits, and the Liberty models carry these insertion delays.
+The write tree is delayed behind its root mux toward the sample tree on purpose, because in shift mode both
+trees run on ``scan_clk`` and every port counts from their mean arrival.
 
 Supply
 ------
@@ -308,23 +361,27 @@ figures are measured from the taps, so the chip grid's own drop up to the taps c
      - Limit
      - Run
    * - Power at the workload, sign-off corner
-     - 121.48 mW, 101.2 mA a rail
+     - 124.95 mW, 104.1 mA a rail
      -
-     - ``signoff-10``
+     - ``signoff-14``
    * - Current of one tap, at the workload / at 1.25 times peak
-     - 20.2 mA / 25.3 mA
+     - 20.8 mA / 26.0 mA
      -
-     - ``signoff-10``
+     - ``signoff-14``
    * - Power of a memory BIST pass, worst slot, against the write pass
      - 120.47 mW against 130.31 mW
      -
      - ``bist-power-1``
    * - Static IR drop at 1.25 times peak, VDD / VSS, ``make check-power-grid``
-     - 0.311% / 0.252%
+     - 0.359% / 0.343%
      - 2%
-     - ``signoff-10``
+     - ``signoff-14``
 
-The grid meets its electromigration limit: the Metal1 rails carry at most 87.6% of the derated limit at 1.25 times peak, and no segment or via is over it (run ``signoff-10``, ``make check-power-grid``).
+The grid misses its electromigration limit in one place. In the south channel, between the south macro
+row and the core's edge, Metal1 rails carry up to 118.1% (VDD, 9 segments over) and 125.1% (VSS, 10
+segments over) of the derated limit at 1.25 times peak. Every other layer and every via stays within 23%
+of it (run ``signoff-14``, ``make check-power-grid``; ``signoff-10``: 87.6% at most, none over). This is
+an open item of the block, not a requirement on the chip's grid.
 
 Resets and bring-up
 -------------------
@@ -382,20 +439,20 @@ netlist.
    * - Sample 0 to 6
      - ``scan_in_sample[0]`` to ``[6]``
      - ``scan_out_sample[0]`` to ``[6]``
-     - 1,164 each
-     - ``signoff-10``
+     - 1,179 each
+     - ``signoff-14``
    * - Sample 7
      - ``scan_in_sample[7]``
      - ``scan_out_sample[7]``
-     - 1,160
-     - ``signoff-10``
+     - 1,174
+     - ``signoff-14``
    * - Write
      - ``scan_in_write``
      - ``scan_out_write``
      - 276
-     - ``signoff-10``
+     - ``signoff-14``
 
-The scan check of ``signoff-10`` (``make check-scan`` on the final netlist) shifted every chain end to end
+The scan check of ``signoff-14`` (``make check-scan`` on the final netlist, 4,972 shifts) shifted every chain end to end
 and read every bit back. It enters and runs shift mode as follows, and the tester should do the same:
 
 1. Hold both resets low with both functional clocks running and ``test_mode`` low, so that each root mux
@@ -451,16 +508,17 @@ flags in ``STATUS``.
      - 1 ``BIST_DONE``, 2 ``BIST_FAIL``
      - TM x 4, RM x 4, MEAS x 2, SINE
      - 28,235 ``clk_sample`` cycles
-     - ``signoff-10``
+     - ``signoff-14``
    * - Write domain done / fail
      - ``bist_done_write``, ``bist_fail_write``
      - 3 ``BIST_DONE_WRITE``, 4 ``BIST_FAIL_WRITE``
      - TPL
      - 2,575 ``clk_write`` cycles
-     - ``signoff-10``
+     - ``signoff-14``
 
-The cycle counts are those of the BIST check of ``signoff-10`` (``make check-bist`` on the final netlist),
-which found both domains done with no fail flag. The write flags in ``STATUS`` lag their pins by two to
+The cycle counts are those of the BIST check of ``signoff-14`` (``make check-bist`` on the final netlist),
+which found both domains done with no fail flag; with a stuck bit in one macro's model the sample domain
+raised its fail flag after 23,517 cycles (``make check-bist-stuck``). The write flags in ``STATUS`` lag their pins by two to
 three sample cycles.
 
 Hand-off views

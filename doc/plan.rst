@@ -269,8 +269,36 @@ The budget at the slow corner, with 5% derates on every late cell and net delay,
 
 The SRAM clock is taken from the register tree one level above the leaves, or beside the nearest leaf
 buffer where no parent has room, so that it arrives with or ahead of the pin register's clock. The target
-is +0.15 ns or more on every map read at the slow corner. The extracted slack of the clean build is given
-in the closure section of the run record for release 1.2.
+is +0.15 ns or more on every map read at the slow corner.
+
+The extracted slack of the release 1.2 build (run ``signoff-14``, ``scripts/map_read_slack.tcl`` on its
+final database with sign-off's slow-corner parasitics and the ``func`` constraints) against the budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget margin (ns)
+     - TM, worst (ns)
+     - RM, worst (ns)
+   * - Macro to pin register
+     - +1.208
+     - +1.050 (``u_tm_a_odd`` ``A_DOUT[2]`` to ``tm_dout_q[50]``)
+     - +1.228 (``u_rm_b_even`` ``A_DOUT[26]`` to ``rm_dout_q[90]``)
+   * - Into the read register
+     - +4.368
+     - +3.066 (``rm_select[1]`` to ``tm_read[30]``)
+     - +2.901 (``rm_select[0]`` to ``rm_read[19]``)
+
+The first stage comes within 0.16 ns of its budget on the TM side. Its wire and pin buffer take what
+was budgeted (0.139 ns, 3 fF), and the macro's clock-to-output 5.565 ns, but the macro's clock arrives
+0.441 ns after the pin register's (late against early, with the derates) and 0.245 ns after it once the
+reconvergence credit of 0.196 ns is taken, where the budget counted 0.05 ns. The worst path into the read registers
+starts at the bank select, not at a pin register: the select fans out to every word of both quads'
+muxes and crosses the slot, which the budget did not count. Both stages keep more than 1 ns, so every map
+read meets the +0.15 ns target with a wide margin. In the first clean build of the new RTL (``signoff-13``)
+one TM mux gate, an ``sg13g2_a22oi_1``, drove a 1,577 um route at 382 fF; the path still read +0.327 ns,
+but the gate broke its capacitance limit, and the repair stage now buffers such a driver.
 
 Runout loop
 ~~~~~~~~~~~
@@ -625,6 +653,22 @@ driving 124 to 439 fF to the bank mux, which the late capture clock had covered,
 the patch stage widened come too close to another net's wire. The switch is off; record "The tree
 builder's dummy loads and the SRAM clock choice, tried again" gives the figures and what is left: larger
 pin buffers on the TM reads and a trunk widening that keeps its spacing.
+
+For release 1.2 the map reads are registered beside the macro pins and the trunk widening keeps its
+spacing, and the fifth attempt became the flow without a switch. Its clean build ``signoff-14`` (and
+``signoff-15``, the same databases) misses the skew again: 0.726 ns with the derates, insertion 2.037 to
+2.763 ns, and 0.487 ns from the earliest to the latest sink without them; the write clock reads 0.229 ns.
+The late end has moved to the registers held in the channels, chiefly the TM pin and read registers of the
+north channel (45 sinks after 7.30 ns against a median of 7.087 ns without derates, run ``arrivals-14``),
+whose leaf buffers are reached round the macros' ends and then drive the channel's wire for 0.19 to
+0.23 ns. The earliest sinks are the measurement SRAMs. The skew stays open (``signoff/pending``).
+
+The chip sees the block's tree through the timing models. Every synchronous input is captured 2.1 to
+2.6 ns after the edge at the clock pin at the slow corner, so the models ask up to 1.205 ns of hold at a
+functional input pin (0.561 ns at the fast corner) and let the data arrive after the capturing edge. The
+port budgets count from the mean arrival at the block's port registers, which assumes that the chip
+balances its tree against the models' clock tree paths; the integration notes, section "Input hold
+requirement", give the figures and the other way to meet them.
 
 
 The write clock tree is local to the east band. In shift mode ``scan_clk`` runs down both trees, and every

@@ -316,6 +316,33 @@ run that decided something follows the table.
      - 143 at the first route; 0 router violations
      - 3 M2.b, 1 M2.e
      - 1.395 (sign-off)
+   * - ``signoff-13``
+     - ``9ffa28e`` (clean)
+     - Repair stage, patch, GDS, sign-off stopped before DRC finished
+     - +0.065 / met (sign-off's parasitics, ``scripts/liberty_slack.tcl``)
+     - 0
+     - met
+     - 0 at the first route; 0 router violations
+     - not finished; routing check: 1 Metal2 island under the minimum area
+     - not read
+   * - ``signoff-14``
+     - ``3b4b74c`` (``signoff-13``'s clone, repair stage onward)
+     - Repair stage, patch, GDS, full sign-off, own checks, views
+     - +0.064 / met (sign-off)
+     - 0
+     - met in both modes
+     - 0 at the first route; 0 router violations
+     - clean
+     - 1.405 (sign-off)
+   * - ``signoff-15``
+     - ``3b4b74c`` (clean)
+     - Every stage, the same databases as ``signoff-14``; sign-off stopped (out of memory)
+     - not read
+     - not read
+     - not read
+     - 0 at the first route; 0 router violations
+     - not read
+     - not read
 
 Records
 -------
@@ -360,6 +387,11 @@ Records
   ``record-11``, ``release-4``).
 * ``cts_3.rst``: the tree builder's dummy loads and the SRAM clock choice, tried again (runs ``sk1`` to
   ``sk3``, ``signoff-12``, ``pb-1``, ``pb-2``, ``off-2``).
+* ``liberty_1.rst``: the repair stage's slack against sign-off's, traced to the standard-cell Liberty that
+  sign-off read (runs ``lib-1``, ``lib-2``).
+* ``signoff_13.rst``: release 1.2, with map reads registered at the macro pins, the tree fix in the flow and
+  sign-off on the kit's Liberty (runs ``fn-2``, ``t1`` to ``t5``, ``tw-3``, ``ma-1``, ``clean-8`` to
+  ``clean-10``, ``signoff-13`` to ``signoff-15``, ``record-14``, ``arrivals-14``, ``release-5``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
@@ -467,3 +499,20 @@ machine: 8 passed, 0 failed, 7 min 43 s.
 
 ``ci-14`` is ``.ci/run`` on a clean clone of ``8a330c3`` with an empty home folder, on an otherwise idle
 machine: 8 passed, 0 failed, 6 min 29 s.
+
+``ci-15`` is ``.ci/run`` on a clean clone of ``9ffa28e`` with an empty home folder, beside the placement
+and tree stages of ``signoff-13``: 11 passed, 0 failed, 8 min 57 s.
+
+Runs of this series (record "Release 1.2: map reads at the macro pins, the tree fix in the flow, sign-off
+on the kit's Liberty"): ``lib-1`` and ``lib-2`` (record "The repair stage's slack against sign-off's: the
+standard-cell Liberty"), ``fn-2`` (``signoff run --only design,bench,coverage,mutants`` on the RTL of
+``cc82ffe``), ``t1`` to ``t5`` (tree, global-route, route and placement trials of the flow without
+switches), ``tw-3`` (trunk widening on ``signoff-12``'s patch database), ``ma-1`` (patch stage on a copy of
+``signoff-12``'s ``8_eco.odb``), ``clean-8`` to ``clean-10`` (clean builds of ``305e9b4``, ``4bf9761`` and
+``a8c2083``, stopped), ``signoff-13`` (a clean clone of ``9ffa28e``), ``signoff-14`` (the same clone moved
+to ``3b4b74c``), ``signoff-15`` (a clean clone of ``3b4b74c``), ``record-14`` (``signoff run --only
+design,bench,size,placement,routing,power,slack,exceptions,constrained --record`` on ``signoff-14``'s
+build, which renewed ``runs/signoff.csv``), ``arrivals-14`` (``make report-clock-arrivals`` on
+``signoff-14``), ``release-5`` (``signoff run --release`` on ``signoff-14``'s build). A release run on ``signoff-15``'s
+build and a CI run started beside the two sign-off runs ran the machine out of memory and were stopped
+with them; they are not counted.

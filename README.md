@@ -1,101 +1,84 @@
 # kamacite-ssw
 
-kamacite-ssw is the self-servo-write engine of a disk drive's servo companion chip. While the writer lays
-down the final servo wedges, the drive's two readers cross a magnetically printed reference pattern. The
-block demodulates both readers' samples, measures each wedge's radial position and timing against the
-printed sync marks, identifies the runout of the printed pattern once per revolution, and drives the write
-clock and the write gate so that the final wedges are written on true circles at even spacing. It is one
-flat block, `kamacite_ssw`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a write clock of up to
-125 MHz and twelve single-port SRAM macros.
+![Routed layout of release 1.2, run signoff-14](runs/routed.png)
 
-![Routed layout of run signoff-10](runs/routed.png)
-
-The specification is `doc/plan.rst` (units, pipeline, memories, floorplan and clocking) and
-`doc/interface.rst` (ports, packets, registers and result words). `doc/integration.rst` is what a chip
-integrator needs. `doc/design_review.rst` lists the review findings and the run that covers each. `runs/`
-holds the record of every run that decided something.
+Release 1.2 of `kamacite_ssw`, the self-servo-write engine of a disk drive's servo companion chip, is the
+build of run `signoff-14` at commit `3b4b74c`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a
+write clock of up to 125 MHz and twelve single-port SRAM macros. Its sign-off and own checks are in the
+section "Release 1.2".
 
 ## Targets and results
 
-Figures name the run in `runs/index.rst` that gave them. Timing is at the slow corner with 5% derates and
-the specification's uncertainties. `signoff-10` is a clean clone of commit `660c1db` and an empty build
-folder taken through one `make signoff`, in both modes at the slow, typical and fast corners, followed by
-every own check and the hand-off views (record "Clean build with the repair stage's gate moves, resizes
-and notch fills", `runs/signoff_10.rst`). While the repair stage ran, the clone moved on to `57dbb46`,
-whose two commits change only `signoff/pending` and `runs/signoff.csv`, which no flow stage reads; the
-sign-off command read those files of `57dbb46`. Commit `6c629f7` later added channel clock trees and two
-other changes to the tree and global-route stages behind switches that are off by default; with them off,
-both stages write the same databases as `signoff-10` (run `off-1`, record "Channel clock trees for the
-routed skew"). The committed flow also widens the trunk's narrow pin-access pieces after the patch stage
-(`TRUNK_WIDEN`, on). `signoff-11`, a clean clone of commit `acd301d` taken through one `make signoff`, is
-the clean build of that flow (record "Clean build of the committed flow with the trunk widened",
-`runs/signoff_11.rst`): its databases up to the repair stage are the same files as `signoff-10`'s, and it
-ends in `SIGNOFF PASS` (29 passed, DRC clean) with every own check passing except the sample clock's skew.
-Commit `c75f2a3` then tried a fifth fix of that skew; its clean build `signoff-12` met the skew but failed
-sign-off, and the change sits behind the switch `CLOCK_REAL_LOADS`, off (record "The tree builder's dummy
-loads and the SRAM clock choice, tried again", `runs/cts_3.rst`). With it off the tree stage writes the same
-database as `signoff-11` (run `off-2`).
+Every figure is of `signoff-14` unless another run is named (`runs/index.rst`, record "Release 1.2: map
+reads at the macro pins, the tree fix in the flow, sign-off on the kit's Liberty"). Timing is at the slow
+corner with 5% derates and the specification's uncertainties, except hold, whose worst case is at the fast
+corner.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,254 at `LANES` = 2 (58,259 counted by sign-off) | `signoff-10` | met |
-| Starting utilization | 53% | 53.1% | `signoff-5` | met |
-| Core outline | 1.4:1 wide; die at most 3,477,000 um2 | 2,177.76 x 1,557.36 um, 1.398:1; die 3,476,780 um2 | `signoff-5` | met |
-| Pin-to-result latency | at most 24 cycles | 23 cycles | `signoff-10` (bench) | met |
-| Wedge throughput, sustained write pass | 100% | 100% | `signoff-10` (bench) | met |
-| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `signoff-10` (bench) | met |
-| Line and branch coverage | 90% each | every item of `coverage` passed | `signoff-10` | met |
-| Mutants caught | 26 of 30 / 14 of 20 | every item of `mutants` passed | `signoff-10` | met |
-| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `signoff-10` | met |
-| Router violations | none | 0 after the route and after each repair round | `signoff-10` | met |
-| Antenna ratio | 200 | none over (`antenna` passes) | `signoff-10` | met |
-| LVS | clean | clean | `signoff-10` | met |
-| Setup and hold after routing, both modes, every corner | no violation | `func` setup +0.013 ns (`signoff-9`: -0.155 ns on 1 endpoint); every hold check met (+0.111 ns) | `signoff-10`, `signoff-11` | met |
-| Slew and capacitance | Liberty limits | no pin over (`signoff-9`: two capacitance misses, 318.2 and 309.5 fF against 300 fF) | `signoff-10` | met |
-| Sign-off routing check | clean | clean | `signoff-10` | met |
-| DRC | clean | clean (`signoff-9`: 1 M2.b); density not checked | `signoff-10` | met |
-| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.642 / 2.058 ns (extracted) | `signoff-10` | met |
-| Skew per domain, SRAM clock pins included | 0.6 ns | 0.686 / 0.354 ns (extracted); 0.573 / 0.231 ns with `CLOCK_REAL_LOADS` = 1, whose build fails sign-off setup by 0.242 ns | `signoff-11`; `signoff-12` | open |
-| Clock slew | 150 ps | no pin over (`clocks` passes) | `signoff-10` | met |
-| Static IR drop at 1.25 times peak | 2% per rail | 0.311% VDD, 0.252% VSS | `signoff-10` | met |
-| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 78.5% / 87.6% of it, no segment or via over; every other layer within 16% | `signoff-10` | met |
-| Clock-trunk current | same limit | every piece on the trunk rule, three Metal2 pin-access pieces widened after the patch stage; at most 8.8% of the limit (`signoff-10` without the widening: three pieces at default width) | `signoff-11` | met |
-| CI time | 20 minutes | 6 min 29 s and 7 min 43 s on an idle machine | `ci-14`, `ci-13` | met |
+| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,332 at `LANES` = 2 (58,337 counted by sign-off) | `signoff-14` | met |
+| Starting utilization | 53% | 53.39% | `signoff-14` | met |
+| Core outline | 1.4:1 wide; die at most 3,477,000 um2 | 2,177.76 x 1,557.36 um, 1.398:1; die 3,476,783 um2 | `signoff-5`, `signoff-14` | met |
+| Pin-to-result latency | at most 24 cycles | 23 cycles | `signoff-14` (bench) | met |
+| Wedge throughput, sustained write pass | 100% | 100% | `signoff-14` (bench) | met |
+| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `signoff-14` (bench) | met |
+| Line and branch coverage | 90% each | 97.90% / 96.39% | `signoff-14` | met |
+| Mutants caught | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | `signoff-14` | met |
+| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `signoff-14` | met |
+| Router violations | none | 0 after the route and after each repair round | `signoff-14` | met |
+| Antenna ratio | 200 | none over (`antenna` passes; the patch stage's own check finds none) | `signoff-14` | met |
+| LVS | clean | clean | `signoff-14` | met |
+| Setup and hold after routing, both modes, every corner | no violation | setup +0.064 ns (`func`, slow); hold +0.073 ns (`func`, fast) | `signoff-14` | met |
+| Map reads, slow corner | +0.15 ns (plan) | +1.050 ns (TM macro to pin register), +2.901 ns (into the read registers) | `signoff-14` | met |
+| Slew and capacitance | Liberty limits | no pin over (`signoff-13`: one mux gate at 382.1 fF against 300 fF) | `signoff-14` | met |
+| Sign-off routing check | clean | clean (`signoff-13`: one Metal2 island under the minimum area) | `signoff-14` | met |
+| DRC | clean | clean; density not checked | `signoff-14` | met |
+| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.037 to 2.763 / 1.702 to 1.931 ns (extracted, with the 5% derates) | `signoff-14` | met |
+| Skew per domain, SRAM clock pins included | 0.6 ns | 0.726 / 0.229 ns with the 5% derates; 0.487 / 0.047 ns latest minus earliest sink without them (`signoff-12`, single-cycle map reads: 0.573 / 0.231 ns) | `signoff-14`, `signoff-12` | open |
+| Clock slew | 150 ps | worst 72.3 ps (`clocks` passes) | `signoff-14` | met |
+| Static IR drop at 1.25 times peak | 2% per rail | 0.359% VDD, 0.343% VSS (`make check-power-grid`) | `signoff-14` | met |
+| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 118.1% (VDD) and 125.1% (VSS) of it in the south channel, 9 and 10 segments over; every other layer and via within 23% (`signoff-10`: 87.6% at most) | `signoff-14` | open |
+| Clock-trunk current | same limit | every piece on the trunk rule, three Metal2 pin-access pieces widened with their spacing kept; at most 16.9% of the limit | `signoff-14` | met |
+| CI time | 20 minutes | 8 min 57 s beside a clean build | `ci-15` | met |
 
-The own checks of `make signoff` on `signoff-11`: the floorplan, SRAM-pin, scan (9 chains, 4,912 shifts),
-memory BIST (both domains done after 28,235 and 2,575 cycles, no fail flag), stuck-bit BIST (the fault is
-flagged after 23,517 cycles), reset X-state, power-grid and clock-trunk checks pass on the final netlist and
-database; the clock-tree check fails on the sample clock's skew. Every hand-off view was built and read
-back.
+The project's own checks on the same build (`make signoff`): the floorplan check and the SRAM-pin check (12 macros, 2,004 pins, 0 failures) pass; the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-trunk check passes; every hand-off view is built and read back within 20 ps of sign-off's slack. Two own checks fail: the clock-tree check on the sample clock's skew and the power-grid check on Metal1 electromigration in the south channel. Both are open rows of `signoff/pending`.
 
-The block is signed off by the sign-off command: `signoff-10` and `signoff-11` end in `SIGNOFF PASS` (29
-checks passed; lock, frozen, rebuilt, levels and faults not applicable), and so does the release run on
-`signoff-10`. One of the project's own checks fails on `signoff-11`, the sample clock's skew; it is the
-open row of `signoff/pending`, and `make signoff` fails on it.
+## Release 1.2
 
-## Release 1.1
+Release 1.2 is commit `3b4b74c` for every flow stage; later commits change only records, documents and
+probes that no flow stage runs. Its build is `signoff-14`: a clean clone of `9ffa28e` with an empty build
+folder, taken through `make signoff` (run `signoff-13`), whose sign-off failed on a mux gate over its
+capacitance limit and one Metal2 island under the minimum area; the clone then moved to `3b4b74c`, whose
+two fixes change only the repair and patch stages' scripts, and a second `make signoff` rebuilt the repair
+stage and everything after it. A clean clone of `3b4b74c` with an empty build folder (`signoff-15`) wrote
+the same databases, from the floorplan to `final.odb`, file for file (md5); its sign-off step was stopped
+when the machine ran out of memory beside other runs, and was not run again. So release 1.2 rests on one
+clean build whose repair stage onward ran in a second `make signoff`, and on the identical databases of
+`signoff-15`, not on one uninterrupted `make signoff`.
 
-Release 1.1 is the build of `signoff-11`: commit `acd301d` for every flow stage, with the pending rows and
-figures file of the commit that records it, which no flow stage reads. The release run, `signoff run
-signoff/kamacite_ssw.toml --release` on that build (run `release-4`), ends in `SIGNOFF PASS kamacite_ssw:
-29 passed`. The block is signed off by the sign-off command; it does not meet one of the project's own
-checks, whose row of `signoff/pending` stays open:
+- Sign-off: `make signoff` ended in `SIGNOFF FAIL` on the record check alone (28 passed): the
+  excepted endpoints (196 against 180) and the power (124.95 against 121.48 mW) had moved with the new
+  RTL. Run `record-14` (`signoff run signoff/kamacite_ssw.toml --only
+  design,bench,size,placement,routing,power,slack,exceptions,constrained --record` on the same build)
+  renewed `runs/signoff.csv`. The release run, `signoff run signoff/kamacite_ssw.toml --release` on the same
+  build with that file (run `release-5`), had not ended when this was written; until it lands here,
+  release 1.2 is not signed off.
+- Own checks: every own check passes but two, the sample clock's skew (`make check-clock-tree`) and Metal1 electromigration in the south channel (`make check-power-grid`), so `make signoff` ends in failure on them; every view was built and read back.
+- Open rows of `signoff/pending`: 
 
-- `clock_tree_skew`: sample-clock skew 0.686 ns against 0.6 ns, insertion 1.955 to 2.641 ns. The late end
-  is registers put a stage late behind leaf buffers, since the tree stage counts the tree builder's dummy
-  loads as tree loads, and the channels between facing macro rows fed round the macros' ends (run
-  `arrivals-10`). Five attempts are listed in the row; the last, `CLOCK_REAL_LOADS` = 1, met the skew
-  (0.573 ns, `signoff-12`) but failed three TM reads by up to 0.242 ns and two widened trunk pieces'
-  spacing, so it is off.
-
-Release 1.0 was the build of `signoff-10` (commit `660c1db`, release run `release-3`, `SIGNOFF PASS`); it
-also missed the trunk rule on three short Metal2 pieces, which release 1.1 widens after the patch stage.
+  - `clock_tree_skew`: sample-clock skew 0.726 ns against 0.6 ns with the 5% derates (0.487 ns without),
+    insertion 2.037 to 2.763 ns. The late end is the registers held in the channels between facing macro
+    rows, chiefly the TM pin and read registers of the north channel, whose leaf buffers are reached round
+    the macros' ends and then drive the channel's wire (run `arrivals-14`). The dummy-load fix, now the flow,
+    met the skew with single-cycle reads (0.573 ns, `signoff-12`); with the pin registers in the channels it
+    does not.
+  - `power_grid_em`: Metal1 rails at 118.1% (VDD) and 125.1% (VSS) of the derated current limit at 1.25 times
+    peak power, at 786.18, 151.20 and 632.70, 147.42 um in the south channel, which holds the RM pin
+    registers that capture every map read. Sign-off's power rose from 121.48 to 124.95 mW with the new RTL.
+    The cause was not traced and no fix has been tried.
 
 To build every view of the release from a clean checkout: `make signoff` (or `make final` then `make
-views`); the views land in `build/kamacite_ssw/views` and each is read back.
-
-The hand-off views build from the final database with `make views` (and at the end of `make signoff`) into
-`build/kamacite_ssw/views`, and each is read back by the tool that would use it:
+views`). The views land in `build/kamacite_ssw/views`, and each is read back by the tool that would use it:
 
 - `kamacite_ssw.gds`: the block's layout with the cells and SRAM macros merged;
 - `kamacite_ssw.lef`: the abstract, with pins on their edges and layers, the ten supply taps on TopMetal1
@@ -107,7 +90,45 @@ The hand-off views build from the final database with `make views` (and at the e
 - `kamacite_ssw_func.sdc` and `kamacite_ssw_shift.sdc`: the constraints of each mode as the chip should
   read them.
 
-`doc/integration.rst` says what each view holds.
+The read-back of the netlist with each corner's SPEF and the exported SDC must give the sign-off run's
+worst setup and hold slack in both modes within 20 ps, or `make views` fails. `doc/integration.rst` says
+what each view holds and what the models require of the chip's clocks and inputs.
+
+What changed from release 1.1:
+
+- RTL (commit `cc82ffe`): each map macro's read word is registered beside its pins and the bank mux takes
+  the next cycle; the harmonic identifier forms its phase sums ahead in 16-bit halves (section "RTL
+  freeze").
+- Sign-off reads the kit's standard-cell Liberty in place, as the flow and the views do (commit
+  `e23a5c9`); the flow's last slack now equals sign-off's (record "The repair stage's slack against
+  sign-off's: the standard-cell Liberty").
+- The clock-tree fix that `signoff-12` tried is the flow: the tree builder's dummy loads no longer count
+  as tree loads.
+- The trunk widening and the minimum-area patches keep their spacing, the patch stage checks antennas,
+  the repair stage removes buffers that drive nothing and buffers a driver that no size can hold, and the
+  pre-route repair's buffers are legalized before the first global route.
+
+## Release 1.1
+
+Release 1.1 is the build of `signoff-11` at commit `acd301d`, and stays buildable from that commit with
+`make signoff`. Its release run (`release-4`) ended in `SIGNOFF PASS kamacite_ssw: 29 passed` under the
+standard-cell Liberty that sign-off then read, an older revision than the kit's; under the kit's, the same
+block reads -0.201 ns of setup (run `lib-2`). Its one open own check was the sample clock's skew (0.686 ns
+against 0.6 ns). Release 1.0 was the build of `signoff-10` (commit `660c1db`, release run `release-3`).
+
+## The block
+
+kamacite-ssw is the self-servo-write engine of a disk drive's servo companion chip. While the writer lays
+down the final servo wedges, the drive's two readers cross a magnetically printed reference pattern. The
+block demodulates both readers' samples, measures each wedge's radial position and timing against the
+printed sync marks, identifies the runout of the printed pattern once per revolution, and drives the write
+clock and the write gate so that the final wedges are written on true circles at even spacing. It is one
+flat block, `kamacite_ssw`.
+
+The specification is `doc/plan.rst` (units, pipeline, memories, floorplan and clocking) and
+`doc/interface.rst` (ports, packets, registers and result words). `doc/integration.rst` is what a chip
+integrator needs. `doc/design_review.rst` lists the review findings and implementation faults and the run
+or test that covers each. `runs/` holds the record of every run that decided something.
 
 ## Tools
 
@@ -152,7 +173,8 @@ The flow stages run from the repository root and write to `build/kamacite_ssw/`:
                         # its slack compared with the sign-off run in SIGNOFF_OUT
 
 Each stage runs again only when the content of its inputs or settings changes. The thread count is fixed
-(`THREADS` and `ROUTE_THREADS` in `flow/config.mk`), so a run repeats exactly.
+(`THREADS` and `ROUTE_THREADS` in `flow/config.mk`), so a run repeats exactly: `signoff-14` and
+the clean build `signoff-15` of the same commit wrote the same databases, stage for stage.
 
 The flow has no trial switches. The changes that earlier trials put behind switches are either part of
 every build (the tree stage's handling of the tree builder's dummy loads and of the SRAM clocks, the trunk
@@ -177,7 +199,8 @@ The project's own checks cover what `signoff` does not:
     make test-power-grid    # the two grid scripts on small good and bad cases in tests/cases
     make test-wire-turns    # the repair stage's wire rewrite on a good case and on a broken encoder, which must stop
     make test-trunk-widen   # the trunk widening on pieces that fit centred, fit shifted, or have no room and must stop
-    make test-min-area      # a minimum-area patch beside a macro obstruction, which must keep its spacing
+    make test-min-area      # minimum-area patches beside a macro obstruction and off a neighbour's corner, which
+                            # must keep their spacing, and an island with no room, which must be left
     make test-patch-antenna # the patch stage's antenna check on a good block and on one that must stop
     make test-views         # the view read-back on the good views, which must pass, and on broken ones (truncated
                             # files in tests/cases; abstracts with a TopMetal2 shape, a missing tap, a covered pin
@@ -217,40 +240,21 @@ unchanged (run `fn-2`).
 ## Open items
 
 Every miss stands in `signoff/pending`, one row each with its figure and cause, those of the project's own
-scripts under keys without a colon, and the section "Release 1.1" above lists them. Beyond them:
+scripts under keys without a colon, and the section "Release 1.2" above lists them. Beyond them:
 
-- The repair stage's incremental global route writes its congestion report under a garbled file name in
-  the working folder (an OpenROAD fault, seen in `signoff-8` and `signoff-10`, two files; `signoff-9` left none). The files are not committed.
 - The repair stage on the routed block (`make eco`) works around two misreadings of the router's own
   wires by writing every wire again before it routes (record "Repair on the routed block, made to
   finish"). A net that a round changes is timed without wires until that round is routed and extracted,
   so a round can leave new slew misses that only the next round sees; the last round's are left to the
   sign-off run.
-- The repair stage's own extraction reads more pessimistic setup than the sign-off command's: -0.213 ns
-  on 4 endpoints at the end of the stage in `signoff-10`, where the sign-off reads +0.013 ns and no
-  endpoint under 0. The difference was not traced; the stage repairs against its own figure.
 - The repair stage sets slow gates down at their load without timing the move first (the moved gate's
   nets have no wires until the round is routed), so a move can make a path worse; the next round's
   extraction judges it, and the last round's moves only the sign-off run.
-- The first global route overflows at two places next to the macros' pins (140 in `signoff-5`, 132 in
-  `signoff-8`, 141 in `signoff-9` and `signoff-10`), and with a Metal5 tie bar in every row the last incremental
-  global route keeps a few gcells of overflow in the TM quad's slot; the detailed router clears it.
-- The patch stage does not check antennas after it adds metal. In `signoff-6` one net that had five
-  patches broke the antenna rule (ratio 257.89 against 200); whether the patches caused it was not traced.
-- The clock-tree step that gives registers on inner tree nets a sink buffer counts the tree builder's
-  dummy loads as tree loads, so that 261 registers sit a buffer late, the latest sample sinks (`signoff-7`
-  to `signoff-11`). The fix with each SRAM hung beside its leaf buffer (`CLOCK_REAL_LOADS` = 1) meets the
-  skew (0.573 ns in `signoff-12`) but fails three TM reads by up to 0.242 ns, whose fixed pin buffers drive
-  up to 439 fF; the repair stage's pin-buffer sizing (`ECO_PIN_SIZING`) left one read at -0.109 ns
-  (trial `pb-2`). It stays off (record "The tree builder's dummy loads and the SRAM clock choice, tried again").
-- `flow/scripts/trunk_widen.py` does not check the spacing of its paths to other nets' wires. Its three
-  paths in `signoff-11` had room; in `signoff-12` two of six did not (three M2.b, one M2.e).
-
-- In the flow of record the pre-route repair's buffers are not legalized before the first global route.
-  In trial `ch4` hold buffers of the measurement SRAMs' inputs stood on the sine macro there, and their
-  nets ran through blocked gcells. `GRT_LEGALIZE_FIRST` = 1 legalizes them first; it is off, since no
-  full build has run with it.
-
+- The first global route of `signoff-13` and `signoff-14` had no overflow; earlier builds overflowed at two
+  places next to the macros' pins (141 gcells in `signoff-10`), and the detailed router cleared it.
+- The repair stage removes the buffers that the scan restitch leaves without a load (31 in `signoff-14`)
+  rather than the step that leaves them: removed at placement, they stopped the first global route
+  (GRT-0232).
 Known weaknesses, not yet addressed:
 
 - Memory BIST runs in both domains at once, so two macros are under test together (one a domain). The
