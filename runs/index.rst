@@ -516,3 +516,6 @@ build, which renewed ``runs/signoff.csv``), ``arrivals-14`` (``make report-clock
 ``signoff-14``), ``release-5`` (``signoff run --release`` on ``signoff-14``'s build). A release run on ``signoff-15``'s
 build and a CI run started beside the two sign-off runs ran the machine out of memory and were stopped
 with them; they are not counted.
+
+``ci-16`` is ``.ci/run`` on a clean clone of ``142417b`` with an empty home folder, beside the release run
+``release-5``: 11 passed, 0 failed, 13 min 27 s.

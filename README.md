@@ -39,7 +39,7 @@ corner.
 | Static IR drop at 1.25 times peak | 2% per rail | 0.359% VDD, 0.343% VSS (`make check-power-grid`) | `signoff-14` | met |
 | Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 118.1% (VDD) and 125.1% (VSS) of it in the south channel, 9 and 10 segments over; every other layer and via within 23% (`signoff-10`: 87.6% at most) | `signoff-14` | open |
 | Clock-trunk current | same limit | every piece on the trunk rule, three Metal2 pin-access pieces widened with their spacing kept; at most 16.9% of the limit | `signoff-14` | met |
-| CI time | 20 minutes | 8 min 57 s beside a clean build | `ci-15` | met |
+| CI time | 20 minutes | 8 min 57 s beside a clean build, 13 min 27 s beside a release run | `ci-15`, `ci-16` | met |
 
 The project's own checks on the same build (`make signoff`): the floorplan check and the SRAM-pin check (12 macros, 2,004 pins, 0 failures) pass; the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-trunk check passes; every hand-off view is built and read back within 20 ps of sign-off's slack. Two own checks fail: the clock-tree check on the sample clock's skew and the power-grid check on Metal1 electromigration in the south channel. Both are open rows of `signoff/pending`.
 
@@ -149,11 +149,12 @@ The test command that continuous integration runs is
 
 It runs `signoff run signoff/kamacite_ssw.toml --only lock,design,bench`, `--only coverage` and
 `--only mutants` on the sources beside the flow through global placement (`make place`), then `signoff run --early` on the placed
-database, the floorplan and scan check (`make check-floorplan`) and the SRAM-pin check
-(`make check-sram-pins`). It prints `N passed, N failed` and fails on any failed step. On a clean clone
-with an empty home folder it took 6 min 14 s on an otherwise idle machine with 15 cores (run `ci-5`) and
-10 min 42 s beside a detailed route and a sign-off run (run `ci-4`), most of it in `make place` and the
-mutant runs.
+database, the floorplan and scan check (`make check-floorplan`), the SRAM-pin check
+(`make check-sram-pins`) and the patch-stage tests (`make test-wire-turns`, `test-trunk-widen`,
+`test-min-area`, `test-patch-antenna`). It prints `N passed, N failed` and fails on any failed step. On a
+clean clone with an empty home folder it took 8 min 57 s beside the placement of a clean build (run
+`ci-15`) and 13 min 27 s beside a release run (run `ci-16`), 11 steps passing, most of it in `make place`
+and the mutant runs.
 
 The flow stages run from the repository root and write to `build/kamacite_ssw/`:
 
