@@ -256,7 +256,15 @@ Release run
 
 Run ``release-5`` (``signoff run signoff/kamacite_ssw.toml --release`` on ``signoff-14``'s build, with the
 ``signoff/pending`` and ``runs/signoff.csv`` of the commit that records this run copied into the clone,
-neither of which a flow stage reads) had not ended when this record was written.
+neither of which a flow stage reads), run alone beside CI run ``ci-16``::
+
+    PASS  drc          3 of 3 items passed, 1313 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kamacite_ssw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Release 1.2 is signed off by the sign-off command on ``signoff-14``'s build. The project's own checks of
+the skew and of the grid's electromigration stay open.
 
 Not run
 -------

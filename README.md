@@ -4,8 +4,8 @@
 
 Release 1.2 of `kamacite_ssw`, the self-servo-write engine of a disk drive's servo companion chip, is the
 build of run `signoff-14` at commit `3b4b74c`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a
-write clock of up to 125 MHz and twelve single-port SRAM macros. Its sign-off and own checks are in the
-section "Release 1.2".
+write clock of up to 125 MHz and twelve single-port SRAM macros. Its release run ends in `SIGNOFF PASS`;
+two of the project's own checks stay open (section "Release 1.2").
 
 ## Targets and results
 
@@ -61,8 +61,9 @@ clean build whose repair stage onward ran in a second `make signoff`, and on the
   RTL. Run `record-14` (`signoff run signoff/kamacite_ssw.toml --only
   design,bench,size,placement,routing,power,slack,exceptions,constrained --record` on the same build)
   renewed `runs/signoff.csv`. The release run, `signoff run signoff/kamacite_ssw.toml --release` on the same
-  build with that file (run `release-5`), had not ended when this was written; until it lands here,
-  release 1.2 is not signed off.
+  build with that file (run `release-5`), ends in `SIGNOFF PASS kamacite_ssw: 29 passed; not
+  applicable: lock, frozen, rebuilt, levels, faults`, the record check with 18 of 18 items. The block is
+  signed off by the sign-off command.
 - Own checks: every own check passes but two, the sample clock's skew (`make check-clock-tree`) and Metal1 electromigration in the south channel (`make check-power-grid`), so `make signoff` ends in failure on them; every view was built and read back.
 - Open rows of `signoff/pending`: 
 
