@@ -113,7 +113,7 @@ $(BUILD_DIR)/5_shift.odb: $(BUILD_DIR)/5_shift.stamp
 
 # Global route
 $(BUILD_DIR)/6_grt.stamp: $(BUILD_DIR)/5_shift.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_shift.odb flow/scripts/global_route.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS LAYER_ADJUSTMENTS GRT_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN REPAIR_UTILIZATION MAX_WIRE_LENGTH)
+	$(call stamp,$(BUILD_DIR)/5_shift.odb flow/scripts/global_route.tcl $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS LAYER_ADJUSTMENTS GRT_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN REPAIR_UTILIZATION MAX_WIRE_LENGTH CLOCK_DETOUR_LATE CLOCK_BALANCE_CELL CTS_CLUSTER_SIZE)
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_grt.stamp
 	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(LOGS)/6_grt.log

@@ -106,6 +106,9 @@ export CTS_LEAF_BUFFER  = sg13g2_buf_8
 # buffer, or beside it where no parent has room
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_MARGIN      = 0.05
+# A sample leaf buffer whose latest register lies this far (ns) after the median
+# register on the first global routes is fed from two levels up
+export CLOCK_DETOUR_LATE = 0.15
 # Buffers between the write root mux and its tree, toward the sample tree's insertion
 export WRITE_CLOCK_DELAY_CELL = sg13g2_buf_4
 export WRITE_CLOCK_DELAY_CELLS = 8
