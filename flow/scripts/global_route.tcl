@@ -62,7 +62,8 @@ report_arrival_spread first_routes clk_sample
 # feeder instead and only takes the detour off the shared net. A group
 # larger than the fanout limit is split, and where the net above has no room
 # the own buffer goes beside the feeder. A second pass on the new routes
-# takes the leaves that are still late.
+# stopped the timing repair after it with EST-0104 (trial grt-det-4), so
+# there is one.
 set ::detour_buffers 0
 proc sample_arrivals {clock} {
     set arrivals {}
@@ -192,16 +193,14 @@ proc hang_detour_leaves {clock late} {
 # with the map reads registered at the pins, the first one stopped with
 # GRT-0232 on 45 gcells of overflow left by the first route (run t3).
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-for {set pass 1} {$pass <= 2} {incr pass} {
-    global_route -start_incremental
-    set detour_hung [hang_detour_leaves clk_sample $::env(CLOCK_DETOUR_LATE)]
-    puts "grt: pass $pass, $detour_hung late sample leaf buffers fed anew"
-    connect_supplies
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    report_arrival_spread detours_$pass clk_sample
-}
+global_route -start_incremental
+set detour_hung [hang_detour_leaves clk_sample $::env(CLOCK_DETOUR_LATE)]
+puts "grt: $detour_hung late sample leaf buffers fed anew"
+connect_supplies
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_arrival_spread detours clk_sample
 repair_setup $::env(SETUP_MARGIN) $::env(REPAIR_UTILIZATION) 1
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_utilization $::env(REPAIR_UTILIZATION)
