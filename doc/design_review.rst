@@ -223,3 +223,23 @@ the test that shows the fix.
      - A driver over its capacitance limit that has no larger size gets a ``sg13g2_buf_4`` beside it,
        which takes the net.
      - Electrical check of ``signoff-14``
+   * - I9
+     - The tree stage balances the sample tree on the placement estimate, which draws a net straight
+       across a macro row. Leaf buffers in the channels between facing rows hang on feed nets from the far
+       side of a row, whose routes go round the row's end (1,488 um on one net), and their registers came
+       0.30 ns after the median register: the skew missed its limit.
+     - Serious
+     - The global-route stage measures the arrivals on its first routes and feeds each leaf buffer that is
+       more than 0.15 ns late from a buffer of its own, a stage higher up the tree where that stage is worth
+       no more than the lateness.
+     - Trials ``grt-det-1`` to ``grt-det-5``; ``make check-clock-tree`` on ``signoff-16`` (still over the
+       limit, ``signoff/pending``)
+   * - I10
+     - Metal1 rails in the south channel carry more than the electromigration target allows. The rails
+       beside a tapped strap carry current sideways to the straps without a tap as well as their own
+       cells' current, which the sample tree's large buffers make high there.
+     - Serious
+     - Not fixed in this release: grid trials on the routed block show that narrower rail stacks with
+       more fill pairs bring every rail within the target (``grid-23``: 83.2% and 92.3% of it), and that
+       wider stacks make it worse.
+     - Trials ``grid-14`` to ``grid-24``; ``make check-power-grid`` on ``signoff-16`` (``signoff/pending``)

@@ -21,6 +21,22 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
+# A trial only: WHAT_IF_CELLS lists instance and cell pairs that the timer
+# swaps before measuring (the database keeps its cells, the wires their
+# parasitics). The summary then says so and the check fails, so that a trial
+# never stands for the block.
+set what_if {}
+if {[info exists ::env(WHAT_IF_CELLS)] && [string trim $::env(WHAT_IF_CELLS)] ne ""} {
+    set what_if $::env(WHAT_IF_CELLS)
+    if {[llength $what_if] % 2} {
+        puts "check_clock_tree: FAIL WHAT_IF_CELLS is not a list of instance and cell pairs"
+        exit 1
+    }
+    foreach {inst cell} $what_if {
+        replace_cell $inst $cell
+    }
+    set parasitics "$parasitics, what-if: $what_if"
+}
 puts "check_clock_tree: $::env(DB), $parasitics"
 
 # Limits by domain, from the root port through the test mux to every rising-edge sink
@@ -68,4 +84,8 @@ foreach clock [dict keys $limits] {
         $clock $earliest $latest [expr {$latest - $earliest}]]
 }
 puts "check_clock_tree: [expr {[dict size $limits] - $failures}] of [dict size $limits] domains within their limits"
+if {[llength $what_if]} {
+    puts "check_clock_tree: FAIL a what-if trial ($what_if), not the block's cells"
+    exit 1
+}
 exit [expr {$failures > 0}]

@@ -3,8 +3,11 @@
 # environment, on a placed database in place of its own grid, gives each
 # instance the power of a sign-off run's power analysis and solves both
 # rails with PDNSim, fed at the block's supply pins (the taps). It writes
-# each rail's segment currents for grid_trial.py to summarize. It judges
-# nothing: the grid is judged on the routed block by make check-power-grid.
+# each rail's segment currents for grid_trial.py to summarize, and the
+# database with the trial's grid as TRIAL.odb, on which the power-grid
+# check's script can read those currents the way it reads sign-off's. It
+# judges nothing: the grid is judged on the routed block by make
+# check-power-grid.
 #
 # Environment: PLACED_DB (a placed database), POWER_TSV (instances.tsv of a
 # sign-off run's power folder), TRIAL (output prefix), and the grid settings
@@ -77,3 +80,4 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 foreach name {VDD VSS} {
     analyze_power_grid -net $name -enable_em -em_outfile $::env(TRIAL)_$name.current.csv
 }
+write_db $::env(TRIAL).odb

@@ -341,6 +341,89 @@ proc resize_cap_violators {margin} {
     puts "eco: $count drivers resized and $buffered buffered for capacitance"
 }
 
+# Buffer the drivers over their slew limit that have no larger size
+# The first level of a TM bank mux (an a22oi_1, the kit's only size) drove
+# 3.23 ns of slew against 2.507 ns into the second level in the clean build
+# signoff-16, within its capacitance limit: repair_design left it in every
+# round, and sign-off's slew check failed. Each output pin over its slew
+# limit whose cell has no larger size gets a buffer beside it, which takes
+# the net, as for capacitance above.
+proc buffer_slew_violators {} {
+    set count 0
+    foreach violator [check_violators -max_slew] {
+        lassign $violator inst_name pin_name limit slew
+        set inst [db_inst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name in the database"
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        set master [[$inst getMaster] getName]
+        set larger 0
+        if {[regexp {^(.*)_(\d+)$} $master -> family drive]} {
+            foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+                set name [get_name $lib_cell]
+                if {[regexp "^${family}_(\\d+)\$" $name -> size] && $size > $drive && $name ni $::eco_dont_use} {
+                    set larger 1
+                }
+            }
+        }
+        if {$larger} {
+            puts "eco: $inst_name ($master) over its slew limit, left to the resizer"
+            continue
+        }
+        set net [$iterm getNet]
+        set name "[regsub -all {[^A-Za-z0-9_]} $inst_name _]_slew_buffer"
+        split_net $net $iterm $::env(ECO_PATH_BUFFER) $name
+        puts [format "eco: %s (%s) at %.3f ns of slew (limit %.3f), no larger size; buffered with %s" \
+            $inst_name $master $slew $limit $::env(ECO_PATH_BUFFER)]
+        incr count
+    }
+    puts "eco: $count drivers buffered for slew"
+}
+
+# Slow the SRAM clocks that lead every register
+# Each SRAM hangs a level above its nearest leaf buffer, a buffer ahead of
+# the registers, which gives its read path that much more time. The sine
+# table's SRAM then set the early end of the sample tree on its own in the
+# clean build signoff-16: 6.944 ns at the slow corner without derates, 0.021
+# ns before the first register, and the skew missed its limit by 7 ps. Its
+# read has +1.417 ns of setup and its inputs +0.498 ns of hold there (trial
+# route-det-5). An SRAM clock pin that arrives before every register of its
+# clock gets the smaller ECO_SRAM_CLOCK_BUFFER for its own buffer, once, in
+# the first round.
+proc slow_leading_sram_clocks {clock master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set earliest ""
+    set srams {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend srams [list $iterm $arrival]
+        } elseif {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    set count 0
+    foreach entry $srams {
+        lassign $entry iterm arrival
+        if {$arrival >= $earliest} continue
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        set old [[$driver getMaster] getName]
+        if {$old eq $master_name || ![string match sg13g2_buf_* $old]} continue
+        if {![$driver swapMaster $master]} {
+            error "eco: [$driver getName] could not take $master_name"
+        }
+        puts [format "eco: %s clock at %.3f ns, before every register (%.3f ns): %s from %s to %s" \
+            [[$iterm getInst] getName] $arrival $earliest [$driver getName] $old $master_name]
+        incr count
+    }
+    puts "eco: $count SRAM clock buffers made smaller"
+}
+
 # Buffer SRAM inputs with slow edges at their pins
 # An SRAM input allows 0.595 ns of slew. Data inputs shared by the even and
 # odd macros of a bank span up to 650 um, and the resizer's buffers on such a
@@ -467,6 +550,9 @@ proc eco_round {round} {
     set congestion_report $out/reports/8_eco_congestion.rpt
     global_route -start_incremental -congestion_report_file $congestion_report
     remove_unloaded_buffers
+    if {$round == 1} {
+        slow_leading_sram_clocks clk_sample $::env(ECO_SRAM_CLOCK_BUFFER)
+    }
     buffer_sram_inputs $::env(ECO_PATH_BUFFER)
     # A new buffer's net has no wire until the round is routed, so the
     # resizer sizes it for no load: in the clean build of commit df095fe a
@@ -477,6 +563,7 @@ proc eco_round {round} {
     set_dont_use [get_lib_cells $::eco_dont_use]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     resize_cap_violators $::env(ECO_SLEW_MARGIN)
+    buffer_slew_violators
     repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)
     place_weak_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_MOVE_SLEW)
     # After setup repair: the driver's net keeps its extracted wire until the
