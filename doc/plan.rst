@@ -661,7 +661,22 @@ spacing, and the fifth attempt became the flow without a switch. Its clean build
 The late end has moved to the registers held in the channels, chiefly the TM pin and read registers of the
 north channel (45 sinks after 7.30 ns against a median of 7.087 ns without derates, run ``arrivals-14``),
 whose leaf buffers are reached round the macros' ends and then drive the channel's wire for 0.19 to
-0.23 ns. The earliest sinks are the measurement SRAMs. The skew stays open (``signoff/pending``).
+0.23 ns. The earliest sinks are the measurement SRAMs.
+
+The tree stage cannot see those detours, since the placement estimate draws a net straight across a macro
+row; the first global routes can (record "Release 1.2 rebuilt: the detour step at global route, and one
+clean make signoff"). The global-route stage therefore measures the sample arrivals on its first routes and
+feeds each leaf buffer whose latest register is more than 0.15 ns after the median register from a buffer
+of its own beside the driver of its feeder, fed from that driver's input net: one stage fewer, and the
+detour off the net of the other leaves. A stage is taken only while its delay is no more than the leaves'
+lateness, since the leaf also loses the detour's slow slew and a bolder rule put the branch-3 channel
+leaves at the block's early end (trial ``grt-det-3``). On the same tree the global routes' spread fell from
+0.428 to 0.322 ns, and the clean build ``signoff-16`` read 0.607 ns with the derates on its repair stage's
+extraction, 0.375 ns without. Its early end was then the sine table's SRAM clock alone, 0.021 ns ahead of
+the first register: the SRAMs hang a buffer ahead of the registers for their reads, and that read has
++1.417 ns. The repair stage now gives an SRAM clock pin that arrives before every register a
+``sg13g2_buf_4`` for its buffer (a what-if on ``signoff-16``: 0.586 ns). The figures of the build of
+record are in the README and ``signoff/pending``.
 
 The chip sees the block's tree through the timing models. Every synchronous input is captured 2.1 to
 2.6 ns after the edge at the clock pin at the slow corner, so the models ask up to 1.205 ns of hold at a

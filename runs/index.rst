@@ -343,6 +343,24 @@ run that decided something follows the table.
      - 0 at the first route; 0 router violations
      - not read
      - not read
+   * - ``signoff-16``
+     - ``1506a42`` (clean)
+     - Every stage, sign-off stopped during DRC
+     - +0.046 / met (repair stage's extraction)
+     - 0
+     - met
+     - 0 at the first route; 0 router violations
+     - not finished; electrical: two slew violators at ``_59746_``
+     - not read
+   * - ``signoff-17``
+     - ``dfff7db`` (``signoff-16``'s clone, repair stage onward)
+     - Repair stage, patch, GDS, full sign-off, own checks, views; release run ``release-6``
+     - +0.057 / met (sign-off)
+     - 0
+     - met in both modes
+     - 0 at the first route; 0 router violations
+     - clean
+     - 1.406 (sign-off)
 
 Records
 -------
@@ -392,6 +410,10 @@ Records
 * ``signoff_13.rst``: release 1.2, with map reads registered at the macro pins, the tree fix in the flow and
   sign-off on the kit's Liberty (runs ``fn-2``, ``t1`` to ``t5``, ``tw-3``, ``ma-1``, ``clean-8`` to
   ``clean-10``, ``signoff-13`` to ``signoff-15``, ``record-14``, ``arrivals-14``, ``release-5``).
+* ``signoff_16.rst``: release 1.2 rebuilt, with the detour step at global route, the repair stage's slew
+  buffers and SRAM clock step, and the grid trials against the Metal1 current (runs ``grt-det-1`` to
+  ``grt-det-5``, ``route-det-5``, ``skew-wi-1``, ``grid-14`` to ``grid-24``, ``signoff-16``,
+  ``arrivals-16``, ``signoff-17``, ``release-6``, ``record-17``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
@@ -519,3 +541,19 @@ with them; they are not counted.
 
 ``ci-16`` is ``.ci/run`` on a clean clone of ``142417b`` with an empty home folder, beside the release run
 ``release-5``: 11 passed, 0 failed, 13 min 27 s.
+
+Runs of this series (record "Release 1.2 rebuilt: the detour step at global route, and one clean make
+signoff"): ``grt-det-1`` to ``grt-det-5`` (the global-route stage alone on a copy of ``signoff-14``'s
+``5_shift.odb``, with forms of the detour step), ``route-det-5`` (the route stage on ``grt-det-5``'s
+database, ``ROUTE_THREADS`` 8), ``skew-wi-1`` (``make check-clock-tree`` with ``WHAT_IF_CELLS`` on
+``route-det-5``'s block), ``grid-14`` to ``grid-24`` (``scripts/grid_trial.tcl`` on ``signoff-14``'s
+``final.odb`` with ``release-5``'s instance powers, judged by ``scripts/check_power_grid.py``),
+``signoff-16`` (a clean clone of ``1506a42``), ``arrivals-16`` (``make report-clock-arrivals`` on
+``signoff-16``'s final block with the repair stage's slow extraction), ``signoff-17`` (the same clone moved
+to ``dfff7db``), ``release-6`` (``signoff run --release`` on ``signoff-17``'s build, from a clone beside the
+specification's lock), ``record-17`` (``signoff run --only
+design,bench,size,placement,routing,power,slack,exceptions,constrained --record`` on the same build, which
+renewed ``runs/signoff.csv``).
+
+``ci-17`` is ``.ci/run`` on a clean clone of ``dfff7db`` with an empty home folder, beside the repair stage
+of ``signoff-17``: 11 passed, 0 failed, 8 min 4 s.

@@ -160,3 +160,76 @@ list of instances and cells that the timer swaps before it measures, for trials 
 fails and says so. With that buffer as ``sg13g2_buf_4`` (run ``skew-wi-1``) it reads 0.583 ns, insertion
 2.053 to 2.636 ns, 0.349 ns without derates; as ``sg13g2_buf_2`` 0.590 ns. A ``WHAT_IF_CELLS`` that is no
 list of pairs fails the check. The cell swap was not routed or built.
+
+Clean build: ``signoff-16``
+---------------------------
+
+A clean clone of commit ``1506a42`` (the detour step in one pass), an empty build folder and one ``make
+signoff``, started at 19:09. Its placement and tree are those of ``signoff-14`` file for file
+(``4_place.odb`` md5 ``9bde2a96...``, ``5_shift.odb`` ``1267bf61...``), and its ``6_grt.odb``
+(``89560335...``) is that of trial ``grt-det-5``. Global route was done at 19:28, the detailed route
+(0 violations after five iterations) at 20:03 and ``final.gds`` at 20:38.
+
+* Global route: 18 leaf buffers fed anew under five buffers; arrivals p0 7.167, p50 7.309, p99 7.444,
+  p100 7.489 ns; setup -1.351 ns on 14 endpoints at the end of the stage, hold +0.064 ns.
+* Route stage, extracted: setup -1.838 ns on 6 endpoints, hold +0.090 ns at the fast corner.
+* Repair stage: three rounds; ``_59658_`` buffered for capacitance (560 fF); last extraction +0.046 ns
+  setup, +0.089 ns hold, and two slew violators left (``_59746_/Y`` and its load).
+* Sign-off, stopped during DRC once the two failures below had been read: ``FAIL electrical 17 of 19``,
+  ``slew/func`` and ``slew/shift`` at the slow corner, ``_59747_/B`` 3.242 ns and ``_59746_/Y`` 3.232 ns
+  against 2.507 ns. ``_59746_`` is the first level of a TM bank mux (``sg13g2_a22oi_1``, the kit's only
+  size) within its capacitance limit, which ``repair_design`` left in rounds 2 and 3. Every other check
+  that had finished passed (design, size, placement, structure, antenna, equiv, grid, bench, parasitics,
+  crossings, slack, corners, coverage, clocks, constrained, exceptions, sdc, macros, gatesim, rtl, power,
+  routing, ir, mutants, lvs).
+* ``make check-clock-tree`` on its ``final.odb`` with the repair stage's slow extraction: 0.607 ns with the
+  derates, insertion 2.031 to 2.638 ns, 0.375 ns without derates; the earliest sink the sine SRAM's clock
+  pin at 6.944 ns, the next the registers of ``clkbuf_leaf_164`` at 6.965 ns (run ``arrivals-16``, ``make
+  report-clock-arrivals`` on the same block). With ``WHAT_IF_CELLS`` making the sine SRAM's clock buffer
+  a ``sg13g2_buf_4`` it reads 0.586 ns.
+
+Commit ``dfff7db`` answers both in the repair stage: an output over its slew limit whose cell has no larger
+size gets a ``sg13g2_buf_4`` beside it, and an SRAM clock pin that arrives before every register gets an
+``sg13g2_buf_4`` (``ECO_SRAM_CLOCK_BUFFER``) for its own buffer in the first round. In this build the slew
+step also buffered ``_59658_`` a second time, behind the capacitance step's buffer of the same round,
+since the timer still showed its old slew: two ``sg13g2_buf_4`` in series at that gate. It costs that read
+a buffer delay and is left as it is.
+
+Build of record: ``signoff-17``
+-------------------------------
+
+``signoff-17`` is the clone of ``signoff-16`` moved to commit ``dfff7db`` and taken through ``make
+signoff`` again, started at 20:59: the stamps found the repair stage's script and settings changed, so the
+repair stage and every stage after it ran again, and the stages up to the route kept their files.
+
+* Repair stage: the sine SRAM's clock buffer became a ``sg13g2_buf_4`` (its pin at 7.102 ns against the
+  first register's 7.126 ns, the stage's own multi-corner reading); ``_59746_`` and ``_59658_`` got a
+  slew buffer; three rounds, the last extraction with no slew or capacitance violator, setup +0.043 ns and
+  hold +0.088 ns.
+* Patch stage: 57,027 minimum-area patches, no island left, no antenna violation; three trunk pieces
+  widened.
+* Sign-off (``make signoff``'s run): ``SIGNOFF PASS kamacite_ssw: 29 passed; not applicable: lock, frozen,
+  rebuilt, levels, faults``, record 18 of 18 against ``record-14``'s figures. Setup +0.05687 ns
+  (``u_multiplier.a[3]`` to ``u_multiplier.high[24]``, ``func``, slow), hold +0.088097 ns (``func``,
+  fast); 58,337 cells counted, cell area 1.406 mm2, 125.00 mW, IR drop 0.286%, clock slew 71.4 ps, no DRC
+  or router violation.
+* Map reads (``scripts/map_read_slack.tcl`` on sign-off's slow parasitics): TM +1.057 ns into the pin
+  register and +2.935 ns into the read register, RM +1.207 and +3.042 ns. The sine SRAM's read +1.379 ns,
+  its inputs' hold +0.460 ns at the slow corner.
+* Own checks: ``make check-clock-tree`` passes, ``clk_sample`` 0.586 ns with the derates (insertion 2.050
+  to 2.636 ns), 0.352 ns without; ``clk_write`` 0.230 ns. ``make check-power-grid`` fails: Metal1 at
+  118.9% (VDD, 8 segments) and 119.6% (VSS, 10 segments), IR drop 0.358% / 0.343% at 1.25 times peak.
+  Scan (9 chains, 4,972 shifts), BIST (28,235 and 2,575 cycles; the stuck bit flagged after 23,517), the
+  reset X-state check, the floorplan, SRAM-pin and clock-trunk checks (at most 17.2% of the limit) pass.
+  Every view was built and read back; the read-back agrees with sign-off within 5.0 ps in every mode and
+  corner. ``make signoff`` ended with "verdict PASS, own checks failed, views built" (exit 2).
+* Release run ``release-6`` (``signoff run signoff/kamacite_ssw.toml --release`` on the same build, from a
+  clone of ``dfff7db`` beside the specification's lock): ``SIGNOFF PASS kamacite_ssw: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults``, lock 2 of 2, record 18 of 18; DRC notes that the kit's
+  extra rules are not run on a release of over 10,000 cells.
+* ``record-17`` renewed ``runs/signoff.csv`` from the same build.
+* ``ci-17``: ``.ci/run`` on a clean clone of ``dfff7db`` with an empty home folder, beside the repair
+  stage: 11 passed, 0 failed, 8 min 4 s.
+
+What was not run: a clean build of ``dfff7db`` in one ``make signoff``; the wrapper read-back of the input
+hold requirement on the new views; a routed build of any grid trial.

@@ -1,82 +1,80 @@
 # kamacite-ssw
 
-![Routed layout of release 1.2, run signoff-14](runs/routed.png)
+![Routed layout of release 1.2, run signoff-17](runs/routed.png)
 
 Release 1.2 of `kamacite_ssw`, the self-servo-write engine of a disk drive's servo companion chip, is the
-build of run `signoff-14` at commit `3b4b74c`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a
+build of run `signoff-17` at commit `dfff7db`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a
 write clock of up to 125 MHz and twelve single-port SRAM macros. Its release run ends in `SIGNOFF PASS`;
-two of the project's own checks stay open (section "Release 1.2").
+the project's own checks pass but one, Metal1 electromigration in the south channel (section "Release 1.2").
 
 ## Targets and results
 
-Every figure is of `signoff-14` unless another run is named (`runs/index.rst`, record "Release 1.2: map
-reads at the macro pins, the tree fix in the flow, sign-off on the kit's Liberty"). Timing is at the slow
-corner with 5% derates and the specification's uncertainties, except hold, whose worst case is at the fast
-corner.
+Every figure is of `signoff-17` unless another run is named (`runs/index.rst`, record "Release 1.2
+rebuilt: the detour step at global route, and one clean make signoff"). Timing is at the slow corner with
+5% derates and the specification's uncertainties, except hold, whose worst case is at the fast corner.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,332 at `LANES` = 2 (58,337 counted by sign-off) | `signoff-14` | met |
-| Starting utilization | 53% | 53.39% | `signoff-14` | met |
-| Core outline | 1.4:1 wide; die at most 3,477,000 um2 | 2,177.76 x 1,557.36 um, 1.398:1; die 3,476,783 um2 | `signoff-5`, `signoff-14` | met |
-| Pin-to-result latency | at most 24 cycles | 23 cycles | `signoff-14` (bench) | met |
-| Wedge throughput, sustained write pass | 100% | 100% | `signoff-14` (bench) | met |
-| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `signoff-14` (bench) | met |
-| Line and branch coverage | 90% each | 97.90% / 96.39% | `signoff-14` | met |
-| Mutants caught | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | `signoff-14` | met |
-| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `signoff-14` | met |
-| Router violations | none | 0 after the route and after each repair round | `signoff-14` | met |
-| Antenna ratio | 200 | none over (`antenna` passes; the patch stage's own check finds none) | `signoff-14` | met |
-| LVS | clean | clean | `signoff-14` | met |
-| Setup and hold after routing, both modes, every corner | no violation | setup +0.064 ns (`func`, slow); hold +0.073 ns (`func`, fast) | `signoff-14` | met |
-| Map reads, slow corner | +0.15 ns (plan) | +1.050 ns (TM macro to pin register), +2.901 ns (into the read registers) | `signoff-14` | met |
-| Slew and capacitance | Liberty limits | no pin over (`signoff-13`: one mux gate at 382.1 fF against 300 fF) | `signoff-14` | met |
-| Sign-off routing check | clean | clean (`signoff-13`: one Metal2 island under the minimum area) | `signoff-14` | met |
-| DRC | clean | clean; density not checked | `signoff-14` | met |
-| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.037 to 2.763 / 1.702 to 1.931 ns (extracted, with the 5% derates) | `signoff-14` | met |
-| Skew per domain, SRAM clock pins included | 0.6 ns | 0.726 / 0.229 ns with the 5% derates; 0.487 / 0.047 ns latest minus earliest sink without them (`signoff-12`, single-cycle map reads: 0.573 / 0.231 ns) | `signoff-14`, `signoff-12` | open |
-| Clock slew | 150 ps | worst 72.3 ps (`clocks` passes) | `signoff-14` | met |
-| Static IR drop at 1.25 times peak | 2% per rail | 0.359% VDD, 0.343% VSS (`make check-power-grid`) | `signoff-14` | met |
-| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 118.1% (VDD) and 125.1% (VSS) of it in the south channel, 9 and 10 segments over; every other layer and via within 23% (`signoff-10`: 87.6% at most) | `signoff-14` | open |
-| Clock-trunk current | same limit | every piece on the trunk rule, three Metal2 pin-access pieces widened with their spacing kept; at most 16.9% of the limit | `signoff-14` | met |
-| CI time | 20 minutes | 8 min 57 s beside a clean build, 13 min 27 s beside a release run | `ci-15`, `ci-16` | met |
+| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,332 at `LANES` = 2 (58,337 counted by sign-off) | `signoff-17` | met |
+| Starting utilization | 53% | 53.39% | `signoff-16` | met |
+| Core outline | 1.4:1 wide; die at most 3,477,000 um2 | 2,177.76 x 1,557.36 um, 1.398:1; die 3,476,783 um2 | `signoff-5`, `signoff-17` | met |
+| Pin-to-result latency | at most 24 cycles | 23 cycles | `signoff-17` (bench) | met |
+| Wedge throughput, sustained write pass | 100% | 100% | `signoff-17` (bench) | met |
+| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `signoff-17` (bench) | met |
+| Line and branch coverage | 90% each | 97.90% / 96.39% | `signoff-17` | met |
+| Mutants caught | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | `signoff-17` | met |
+| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `signoff-17` | met |
+| Router violations | none | 0 after the route and after each repair round | `signoff-16`, `signoff-17` | met |
+| Antenna ratio | 200 | none over (`antenna` passes; the patch stage's own check finds none) | `signoff-17` | met |
+| LVS | clean | clean | `signoff-17` | met |
+| Setup and hold after routing, both modes, every corner | no violation | setup +0.057 ns (`func`, slow); hold +0.088 ns (`func`, fast) | `signoff-17` | met |
+| Map reads, slow corner | +0.15 ns (plan) | +1.057 ns (TM macro to pin register), +1.207 ns (RM), +2.935 ns (into the read registers); `scripts/map_read_slack.tcl` on sign-off's parasitics | `signoff-17` | met |
+| Slew and capacitance | Liberty limits | no pin over (`signoff-16`: the TM bank mux gate `_59746_` at 3.232 ns against 2.507 ns) | `signoff-17` | met |
+| Sign-off routing check | clean | clean | `signoff-17` | met |
+| DRC | clean | clean; density not checked | `signoff-17` | met |
+| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.050 to 2.636 / 1.703 to 1.933 ns (extracted, with the 5% derates) | `signoff-17` | met |
+| Skew per domain, SRAM clock pins included | 0.6 ns | 0.586 / 0.230 ns with the 5% derates; 0.352 / 0.048 ns latest minus earliest sink without them (`signoff-16`, before the repair stage's SRAM clock step: 0.607 ns; `signoff-14`, before the detour step: 0.726 ns) | `signoff-17`, `signoff-16`, `signoff-14` | met |
+| Clock slew | 150 ps | worst 71.4 ps (`clocks` passes) | `signoff-17` | met |
+| Static IR drop at 1.25 times peak | 2% per rail | 0.358% VDD, 0.343% VSS (`make check-power-grid`) | `signoff-17` | met |
+| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 118.9% (VDD) and 119.6% (VSS) of it in the south channel, 8 and 10 segments over; every other layer and via within 23%. A grid with six fill pairs of four-column rail stacks reads 83.2% and 92.3% on a trial (`grid-23`), not built | `signoff-17`, `grid-23` | open |
+| Clock-trunk current | same limit | every piece on the trunk rule, three Metal2 pin-access pieces widened with their spacing kept; at most 17.2% of the limit | `signoff-17` | met |
+| CI time | 20 minutes | 8 min 4 s beside the repair stage of a build | `ci-17` | met |
 
-The project's own checks on the same build (`make signoff`): the floorplan check and the SRAM-pin check (12 macros, 2,004 pins, 0 failures) pass; the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-trunk check passes; every hand-off view is built and read back within 20 ps of sign-off's slack. Two own checks fail: the clock-tree check on the sample clock's skew and the power-grid check on Metal1 electromigration in the south channel. Both are open rows of `signoff/pending`.
+The project's own checks on the same build (`make signoff`): the floorplan check and the SRAM-pin check (12 macros, 2,004 pins, 0 failures) pass; the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-tree check passes on both domains; the clock-trunk check passes; every hand-off view is built and read back within 20 ps of sign-off's slack (within 5.0 ps in every mode and corner). One own check fails: the power-grid check on Metal1 electromigration in the south channel. It is the one open row of `signoff/pending`.
 
 ## Release 1.2
 
-Release 1.2 is commit `3b4b74c` for every flow stage; later commits change only records, documents and
-probes that no flow stage runs. Its build is `signoff-14`: a clean clone of `9ffa28e` with an empty build
-folder, taken through `make signoff` (run `signoff-13`), whose sign-off failed on a mux gate over its
-capacitance limit and one Metal2 island under the minimum area; the clone then moved to `3b4b74c`, whose
-two fixes change only the repair and patch stages' scripts, and a second `make signoff` rebuilt the repair
-stage and everything after it. A clean clone of `3b4b74c` with an empty build folder (`signoff-15`) wrote
-the same databases, from the floorplan to `final.odb`, file for file (md5); its sign-off step was stopped
-when the machine ran out of memory beside other runs, and was not run again. So release 1.2 rests on one
-clean build whose repair stage onward ran in a second `make signoff`, and on the identical databases of
-`signoff-15`, not on one uninterrupted `make signoff`.
+Release 1.2 is commit `dfff7db` for every flow stage; later commits change only records and documents.
+Its build is `signoff-17`: a clean clone of `1506a42` with an empty build folder, taken through `make
+signoff` (run `signoff-16`), whose sign-off failed the slew check at one TM bank mux gate and was stopped
+during DRC; the clone then moved to `dfff7db`, whose changes are to the repair stage alone, and a second
+`make signoff` rebuilt the repair stage and every stage after it. The stages up to the route kept their
+files, and those up to the tree are `signoff-14`'s file for file (md5). So release 1.2 rests on one clean
+build whose repair stage onward ran in a second `make signoff`, not on one uninterrupted `make signoff`
+of its commit: a clean build of `dfff7db` in one run was not made.
 
-- Sign-off: `make signoff` ended in `SIGNOFF FAIL` on the record check alone (28 passed): the
-  excepted endpoints (196 against 180) and the power (124.95 against 121.48 mW) had moved with the new
-  RTL. Run `record-14` (`signoff run signoff/kamacite_ssw.toml --only
+- Sign-off: the second `make signoff` ends its sign-off step in `SIGNOFF PASS kamacite_ssw: 29 passed;
+  not applicable: lock, frozen, rebuilt, levels, faults`, the record check with 18 of 18 items against
+  `runs/signoff.csv` of `record-14` (the figures moved by less than 2%). The release run, `signoff run
+  signoff/kamacite_ssw.toml --release` on the same build from a clone beside the specification's lock
+  (run `release-6`), ends in `SIGNOFF PASS kamacite_ssw: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the
+  specification's lock compared (2 of 2 items) and the record check 18 of 18; it notes that the kit's extra
+  DRC rules are not run on a release of over 10,000 cells. Run `record-17` (`signoff run --only
   design,bench,size,placement,routing,power,slack,exceptions,constrained --record` on the same build)
-  renewed `runs/signoff.csv`. The release run, `signoff run signoff/kamacite_ssw.toml --release` on the same
-  build with that file (run `release-5`), ends in `SIGNOFF PASS kamacite_ssw: 29 passed; not
-  applicable: lock, frozen, rebuilt, levels, faults`, the record check with 18 of 18 items. The block is
-  signed off by the sign-off command.
-- Own checks: every own check passes but two, the sample clock's skew (`make check-clock-tree`) and Metal1 electromigration in the south channel (`make check-power-grid`), so `make signoff` ends in failure on them; every view was built and read back.
-- Open rows of `signoff/pending`: 
+  then renewed `runs/signoff.csv`. The block is signed off by the sign-off command.
+- Own checks: every own check passes but one, Metal1 electromigration in the south channel (`make check-power-grid`), so `make signoff` ends in failure on it; the sample clock's skew is met (0.586 ns); every view was built and read back (within 5.0 ps in every mode and corner).
+- Open rows of `signoff/pending`:
 
-  - `clock_tree_skew`: sample-clock skew 0.726 ns against 0.6 ns with the 5% derates (0.487 ns without),
-    insertion 2.037 to 2.763 ns. The late end is the registers held in the channels between facing macro
-    rows, chiefly the TM pin and read registers of the north channel, whose leaf buffers are reached round
-    the macros' ends and then drive the channel's wire (run `arrivals-14`). The dummy-load fix, now the flow,
-    met the skew with single-cycle reads (0.573 ns, `signoff-12`); with the pin registers in the channels it
-    does not.
-  - `power_grid_em`: Metal1 rails at 118.1% (VDD) and 125.1% (VSS) of the derated current limit at 1.25 times
-    peak power, at 786.18, 151.20 and 632.70, 147.42 um in the south channel, which holds the RM pin
-    registers that capture every map read. Sign-off's power rose from 121.48 to 124.95 mW with the new RTL.
-    The cause was not traced and no fix has been tried.
+  - `power_grid_em`: Metal1 rails at 118.9% (VDD) and 119.6% (VSS) of the derated current limit at 1.25
+    times peak power, at 785.85, 151.20 and 632.70, 147.42 um in the south channel. The rails beside a
+    tapped strap carry current sideways to the straps without a tap as well as their cells' current,
+    which the sample tree's `sg13g2_buf_16` buffers make high there (in `release-5`'s power analysis of
+    `signoff-14` the tree's 1,706 clock buffers drew 49.9 of the block's 125 mW). Tried in this release, on grid trials of `signoff-14`'s block with its
+    instance powers: more fill pairs (`grid-15`, `grid-16`: 107.7% at best), wider rail stacks (`grid-18`,
+    `grid-19`: worse), narrower ones (`grid-20`, `grid-21`: 112.9%), and both together (`grid-22` to
+    `grid-24`: within the limit, 92.3% with six pairs of four columns). What limits it: a grid change
+    reruns every stage from the power grid on, and none was built; the trials keep `signoff-14`'s
+    placement and rest on a scale factor to sign-off's currents measured on one grid.
 
 To build every view of the release from a clean checkout: `make signoff` (or `make final` then `make
 views`). The views land in `build/kamacite_ssw/views`, and each is read back by the tool that would use it:
@@ -105,9 +103,18 @@ What changed from release 1.1:
   sign-off's: the standard-cell Liberty").
 - The clock-tree fix that `signoff-12` tried is the flow: the tree builder's dummy loads no longer count
   as tree loads.
+- The global-route stage feeds each sample leaf buffer whose registers come more than 0.15 ns after the
+  median register on the first routes from a buffer of its own a stage higher up (commits `174a872`,
+  `1506a42`): the leaves in the channels between facing macro rows, whose feed nets go round a row's end.
+- The repair stage buffers an output over its slew limit that has no larger size, and gives an SRAM clock
+  pin that arrives before every register a smaller buffer (commit `dfff7db`).
 - The trunk widening and the minimum-area patches keep their spacing, the patch stage checks antennas,
   the repair stage removes buffers that drive nothing and buffers a driver that no size can hold, and the
   pre-route repair's buffers are legalized before the first global route.
+
+The build `signoff-14` at commit `3b4b74c` (release run `release-5`, `SIGNOFF PASS`) was the first build
+of release 1.2; it missed the sample skew (0.726 ns) and the Metal1 current, and is superseded by
+`signoff-17`.
 
 ## Release 1.1
 
@@ -193,7 +200,8 @@ The project's own checks cover what `signoff` does not:
     make check-bist         # memory BIST on the netlist with the kit's SRAM models
     make check-bist-stuck   # the same with a stuck-bit SRAM model, which must end in the BIST's failure verdict
     make check-xstate       # no output unknown after either reset, in Icarus
-    make check-clock-tree   # insertion delay and skew by domain, SRAM clock pins included
+    make check-clock-tree   # insertion delay and skew by domain, SRAM clock pins included; WHAT_IF_CELLS
+                            # (instance and cell pairs swapped in the timer) is for trials and always fails
     make report-clock-arrivals  # a report, no check: sample-clock arrivals by sink and by tree stage,
                             # without derates, to trace where the skew comes from (OUT names its folder)
     make check-power-grid   # IR at 1.25 times peak, EM of every grid segment and via, five taps a rail
