@@ -675,8 +675,9 @@ leaves at the block's early end (trial ``grt-det-3``). On the same tree the glob
 extraction, 0.375 ns without. Its early end was then the sine table's SRAM clock alone, 0.021 ns ahead of
 the first register: the SRAMs hang a buffer ahead of the registers for their reads, and that read has
 +1.417 ns. The repair stage now gives an SRAM clock pin that arrives before every register a
-``sg13g2_buf_4`` for its buffer (a what-if on ``signoff-16``: 0.586 ns). The figures of the build of
-record are in the README and ``signoff/pending``.
+``sg13g2_buf_4`` for its buffer (a what-if on ``signoff-16``: 0.586 ns). The build of record,
+``signoff-17``, meets the skew: 0.586 ns with the derates, insertion 2.050 to 2.636 ns, 0.352 ns without
+the derates; the write clock 0.230 ns.
 
 The chip sees the block's tree through the timing models. Every synchronous input is captured 2.1 to
 2.6 ns after the edge at the clock pin at the slow corner, so the models ask up to 1.205 ns of hold at a

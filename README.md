@@ -265,6 +265,12 @@ scripts under keys without a colon, and the section "Release 1.2" above lists th
 - The repair stage removes the buffers that the scan restitch leaves without a load (31 in `signoff-14`)
   rather than the step that leaves them: removed at placement, they stopped the first global route
   (GRT-0232).
+- The detour step of the global-route stage leaves a late leaf where the net two levels up has no room
+  within the fanout limit: five branch-3 leaf buffers of the north channel in `signoff-17`, which are
+  now the latest sinks of the sample tree.
+- In `signoff-17` the repair stage's slew step buffered `_59658_` a second time, behind the buffer that
+  the capacitance step had given it in the same round, because the timer still showed the old slew: two
+  `sg13g2_buf_4` in series on that read path, which sign-off passes.
 Known weaknesses, not yet addressed:
 
 - Memory BIST runs in both domains at once, so two macros are under test together (one a domain). The
