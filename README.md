@@ -266,8 +266,8 @@ scripts under keys without a colon, and the section "Release 1.2" above lists th
   rather than the step that leaves them: removed at placement, they stopped the first global route
   (GRT-0232).
 - The detour step of the global-route stage leaves a late leaf where the net two levels up has no room
-  within the fanout limit: five branch-3 leaf buffers of the north channel in `signoff-17`, which are
-  now the latest sinks of the sample tree.
+  within the fanout limit: five branch-3 leaf buffers of the north channel in `signoff-16`, which are
+  the latest sinks of its sample tree (run `arrivals-16`).
 - In `signoff-17` the repair stage's slew step buffered `_59658_` a second time, behind the buffer that
   the capacitance step had given it in the same round, because the timer still showed the old slew: two
   `sg13g2_buf_4` in series on that read path, which sign-off passes.
