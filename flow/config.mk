@@ -61,12 +61,18 @@ export M5_STRAP_PITCH   = 20.0
 # (the kit allows TopMetal1 30 um wide without a slit)
 export TM1_STRAP_WIDTH  = 29.0
 export TM1_FILL_WIDTH   = 8.0
-# Fill pairs between two tapped pairs
-export FILL_PAIRS       = 3
+# Fill pairs between two tapped pairs. Three left the Metal1 rails of the
+# south channel at up to 125% of the electromigration limit (signoff-14);
+# six with four-column rail stacks read 83.2% and 92.3% on a grid trial
+# of that block (grid-23). Seven leave no width for the straps (PDN-0185).
+export FILL_PAIRS       = 6
 export TM1_PAIR_SPACING = 4.0
 export SUPPLY_TAPS      = 5
-# Via1 columns in each rail's stack to a TopMetal1 strap
-export RAIL_STACK_COLUMNS = 8
+# Via1 columns in each rail's stack to a TopMetal1 strap. Fewer columns
+# draw less current sideways along the rails beside a tapped strap: 8 read
+# 119.6% on Metal1 (signoff-17), 4 with six fill pairs 92.3% (grid-23),
+# with the worst Via1 array at 33.8% of its limit.
+export RAIL_STACK_COLUMNS = 4
 # Metal5 tie bars between the straps: one of each net every TIE_BAR_ROWS rows
 export TIE_BAR_WIDTH    = 1.2
 export TIE_BAR_ROWS     = 2
