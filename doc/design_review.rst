@@ -232,14 +232,14 @@ the test that shows the fix.
      - The global-route stage measures the arrivals on its first routes and feeds each leaf buffer that is
        more than 0.15 ns late from a buffer of its own, a stage higher up the tree where that stage is worth
        no more than the lateness.
-     - Trials ``grt-det-1`` to ``grt-det-5``; ``make check-clock-tree`` on ``signoff-16`` (still over the
-       limit, ``signoff/pending``)
+     - Trials ``grt-det-1`` to ``grt-det-5``; ``make check-clock-tree`` on ``signoff-16`` (0.607 ns, still
+       over the limit), ``signoff-17`` (0.586 ns) and the clean build ``signoff-18`` (0.550 ns)
    * - I10
      - Metal1 rails in the south channel carry more than the electromigration target allows. The rails
        beside a tapped strap carry current sideways to the straps without a tap as well as their own
        cells' current, which the sample tree's large buffers make high there.
      - Serious
-     - Not fixed in this release: grid trials on the routed block show that narrower rail stacks with
-       more fill pairs bring every rail within the target (``grid-23``: 83.2% and 92.3% of it), and that
-       wider stacks make it worse.
-     - Trials ``grid-14`` to ``grid-24``; ``make check-power-grid`` on ``signoff-16`` (``signoff/pending``)
+     - Six fill pairs between two tapped pairs in place of three, and rail stacks of four Via1 columns in
+       place of eight (commit ``0bc533c``), the grid that trial ``grid-23`` found within the target.
+     - Trials ``grid-14`` to ``grid-24``; ``make check-power-grid`` on ``signoff-17`` (119.6%) and on the
+       clean build ``signoff-18`` (87.3% / 94.2%, none over)

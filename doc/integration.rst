@@ -10,8 +10,8 @@ around the block and how you bring it up and test it.
 
 The figures of the routed block are those of run ``signoff-5`` (commit ``2ab17fd``) unless another run is
 named. The clocks, the supply, the input requirements and the views give the figures of release 1.2: run
-``signoff-17`` at commit ``dfff7db``. The sign-off command signs release 1.2 off (``SIGNOFF PASS``);
-of the project's own limits only the Metal1 rails' current in the south channel is missed, as the README's section "Release 1.2" lists.
+``signoff-18`` at commit ``0bc533c``, with its release run ``release-7``. The sign-off command signs
+release 1.2 off (``SIGNOFF PASS``), and the README's section "Release 1.2" lists the project's own checks.
 
 Outline and layers
 ------------------
@@ -237,10 +237,10 @@ Input hold requirement
 
 Every synchronous input is captured by a register that the block's own tree clocks 2.1 to 2.6 ns after
 the edge at the clock pin (slow corner, rising edge, the timing models' ``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``clk_sample``: 2.105 and 2.456 ns; fast corner 0.897 and 1.132 ns). The
+``max_clock_tree_path`` of ``clk_sample``: 2.122 and 2.437 ns; fast corner 0.904 and 1.110 ns). The
 models therefore ask the data at an input pin to stay stable well after the clock edge at the pin, and
 let it arrive a little after the capturing edge. Read from the models of release 1.2 (``scripts/input_hold.py`` on the
-views of ``signoff-17``):
+views of ``signoff-18``, run ``views-18``):
 
 .. list-table::
    :header-rows: 1
@@ -249,19 +249,19 @@ views of ``signoff-17``):
      - Hold at the pin, slow / typical / fast (ns)
      - Setup at the pin, slow (ns)
    * - Functional inputs, ``clk_sample`` (worst ``smp_data[2]``)
-     - +1.196 / +0.776 / +0.554
-     - -0.213 at most (``smp_data[50]``)
+     - +1.217 / +0.791 / +0.566
+     - -0.224 at most (``smp_data[42]``)
    * - Scan inputs, ``clk_sample`` (worst ``scan_in_sample[0]``)
-     - +1.211 / +0.777 / +0.548
+     - +1.244 / +0.794 / +0.554
      -
    * - ``scan_in_write``, ``clk_write``
-     - +0.762 / +0.475 / +0.332
-     - -0.611
+     - +0.740 / +0.463 / +0.325
+     - -0.589
 
 A one-instance wrapper with every input at zero delay from an ideal clock at the pins reads these
-requirements as hold misses in the views' read-back: on the views of ``signoff-14``, whose requirements
-were +1.205 / +0.784 / +0.561 ns, it read -1.205 ns at the slow corner, -0.784 ns at the typical and
--0.561 ns at the fast one; the wrapper was not read again on ``signoff-17``'s views. The chip meets them
+requirements as hold misses in the views' read-back: on the views of ``signoff-18`` (run ``views-18``) it
+reads -1.217 ns at the slow corner, -0.791 ns at the typical and -0.566 ns at the fast one, the functional
+inputs' requirements (on ``signoff-14``'s views: -1.205, -0.784 and -0.561 ns). The chip meets them
 in one of two ways:
 
 * Balance the chip's tree against the block's insertion delay: reach the block's clock pin earlier than the
@@ -272,9 +272,9 @@ in one of two ways:
   with the usual margin of the chip's own paths.
 * Clock the block's pin together with the chip's registers, and let the chip's hold repair add delay on
   each input path: the data path from the launch register to the pin must then take at least the hold
-  figure above at each corner (1.196 ns at the slow corner, 0.554 ns at the fast one), less the launch
+  figure above at each corner (1.217 ns at the slow corner, 0.566 ns at the fast one), less the launch
   register's clock-to-output. The period leaves room for that delay: by the setup figures, a functional
-  input may arrive up to 0.213 ns after the capturing edge at the pin at the slow corner.
+  input may arrive up to 0.224 ns after the capturing edge at the pin at the slow corner.
 
 The first is the one the port budgets of the table above assume: each budget counts from the mean arrival
 of the clock at the block's own port registers, not from the edge at the pin.
@@ -306,17 +306,17 @@ them. Balance the chip's tree against these figures.
    * - ``clk_sample``
      - 7.518 ns (133 MHz)
      - 0.20 / 0.05 ns
-     - 2.050 to 2.636 ns
-     - 0.586 ns (0.352 ns)
+     - 2.065 to 2.615 ns
+     - 0.550 ns (0.316 ns)
      - 3.0 / 0.6 ns
-     - ``signoff-17``
+     - ``signoff-18``
    * - ``clk_write``
      - 8.0 ns (125 MHz)
      - 0.25 / 0.05 ns
-     - 1.703 to 1.933 ns
-     - 0.230 ns (0.048 ns)
+     - 1.698 to 1.927 ns
+     - 0.230 ns (0.049 ns)
      - 2.7 / 0.6 ns
-     - ``signoff-17``
+     - ``signoff-18``
    * - ``scan_clk``
      - 40 ns (25 MHz)
      - 0.25 / 0.05 ns
@@ -328,8 +328,8 @@ them. Balance the chip's tree against these figures.
 The insertion delays and the first skew figure are the implementation plan's measure: from the earliest
 early arrival to the latest late one, with 5% derates on every cell and wire of the tree. The figure in
 brackets is the spread without derates, the latest minus the earliest sink at the slow corner, which is
-what a tree builder reports as skew: the sample tree's sinks arrive between 2.158 and 2.510 ns and the
-write tree's between 1.793 and 1.841 ns (``signoff-17``). Balance the chip's tree against the insertion
+what a tree builder reports as skew: the sample tree's sinks arrive between 2.174 and 2.490 ns and the
+write tree's between 1.787 and 1.836 ns (``signoff-18``). Balance the chip's tree against the insertion
 delays without derates, and budget the derated figures as on-chip variation. Both clocks are within their
 insertion and skew limits, and the Liberty models carry these insertion delays.
 The write tree is delayed behind its root mux toward the sample tree on purpose, because in shift mode both
@@ -359,27 +359,27 @@ figures are measured from the taps, so the chip grid's own drop up to the taps c
      - Limit
      - Run
    * - Power at the workload, sign-off corner
-     - 125.00 mW, 104.2 mA a rail
+     - 124.91 mW, 104.1 mA a rail
      -
-     - ``signoff-17``
+     - ``release-7``
    * - Current of one tap, at the workload / at 1.25 times peak
      - 20.8 mA / 26.0 mA
      -
-     - ``signoff-17``
+     - ``release-7``
    * - Power of a memory BIST pass, worst slot, against the write pass
      - 120.47 mW against 130.31 mW
      -
      - ``bist-power-1``
    * - Static IR drop at 1.25 times peak, VDD / VSS, ``make check-power-grid``
-     - 0.358% / 0.343%
+     - 0.326% / 0.352%
      - 2%
-     - ``signoff-17``
+     - ``signoff-18``
 
-The grid misses its electromigration limit in one place. In the south channel, between the south macro
-row and the core's edge, Metal1 rails carry up to 118.9% (VDD, 8 segments over) and 119.6% (VSS, 10
-segments over) of the derated limit at 1.25 times peak. Every other layer and every via stays within 23%
-of it (run ``signoff-17``, ``make check-power-grid``; ``signoff-10``: 87.6% at most, none over). This is
-an open item of the block, not a requirement on the chip's grid.
+Every grid segment and via is within its electromigration limit at 1.25 times peak. The worst are Metal1
+rails in the south channel, between the south macro row and the core's edge, at 87.3% (VDD) and 94.2%
+(VSS) of the derated limit; every other layer and every via stays within 24.4% of it (run ``signoff-18``,
+``make check-power-grid``). The earlier build ``signoff-17``, with three fill pairs and eight-column rail
+stacks, carried up to 119.6% there.
 
 Resets and bring-up
 -------------------
@@ -438,19 +438,19 @@ netlist.
      - ``scan_in_sample[0]`` to ``[6]``
      - ``scan_out_sample[0]`` to ``[6]``
      - 1,179 each
-     - ``signoff-17``
+     - ``signoff-18``
    * - Sample 7
      - ``scan_in_sample[7]``
      - ``scan_out_sample[7]``
      - 1,174
-     - ``signoff-17``
+     - ``signoff-18``
    * - Write
      - ``scan_in_write``
      - ``scan_out_write``
      - 276
-     - ``signoff-17``
+     - ``signoff-18``
 
-The scan check of ``signoff-17`` (``make check-scan`` on the final netlist, 4,972 shifts) shifted every chain end to end
+The scan check of ``signoff-18`` (``make check-scan`` on the final netlist, run ``own-18``, 4,972 shifts) shifted every chain end to end
 and read every bit back. It enters and runs shift mode as follows, and the tester should do the same:
 
 1. Hold both resets low with both functional clocks running and ``test_mode`` low, so that each root mux
@@ -506,15 +506,15 @@ flags in ``STATUS``.
      - 1 ``BIST_DONE``, 2 ``BIST_FAIL``
      - TM x 4, RM x 4, MEAS x 2, SINE
      - 28,235 ``clk_sample`` cycles
-     - ``signoff-17``
+     - ``signoff-18``
    * - Write domain done / fail
      - ``bist_done_write``, ``bist_fail_write``
      - 3 ``BIST_DONE_WRITE``, 4 ``BIST_FAIL_WRITE``
      - TPL
      - 2,575 ``clk_write`` cycles
-     - ``signoff-17``
+     - ``signoff-18``
 
-The cycle counts are those of the BIST check of ``signoff-17`` (``make check-bist`` on the final netlist),
+The cycle counts are those of the BIST check of ``signoff-18`` (``make check-bist`` on the final netlist, run ``own-18``),
 which found both domains done with no fail flag; with a stuck bit in one macro's model the sample domain
 raised its fail flag after 23,517 cycles (``make check-bist-stuck``). The write flags in ``STATUS`` lag their pins by two to
 three sample cycles.

@@ -271,8 +271,9 @@ The SRAM clock is taken from the register tree one level above the leaves, or be
 buffer where no parent has room, so that it arrives with or ahead of the pin register's clock. The target
 is +0.15 ns or more on every map read at the slow corner.
 
-The extracted slack of the release 1.2 build (run ``signoff-14``, ``scripts/map_read_slack.tcl`` on its
-final database with sign-off's slow-corner parasitics and the ``func`` constraints) against the budget:
+The extracted slack of the release 1.2 build (run ``signoff-18``, ``scripts/map_read_slack.tcl`` on its
+final database with sign-off's slow-corner parasitics and the ``func`` constraints; ``signoff-14`` in
+brackets where it differed) against the budget:
 
 .. list-table::
    :header-rows: 1
@@ -283,14 +284,15 @@ final database with sign-off's slow-corner parasitics and the ``func`` constrain
      - RM, worst (ns)
    * - Macro to pin register
      - +1.208
-     - +1.050 (``u_tm_a_odd`` ``A_DOUT[2]`` to ``tm_dout_q[50]``)
+     - +1.036 (``u_tm_a_odd`` ``A_DOUT[2]`` to ``tm_dout_q[50]``; +1.050)
      - +1.228 (``u_rm_b_even`` ``A_DOUT[26]`` to ``rm_dout_q[90]``)
    * - Into the read register
      - +4.368
-     - +3.066 (``rm_select[1]`` to ``tm_read[30]``)
-     - +2.901 (``rm_select[0]`` to ``rm_read[19]``)
+     - +2.766 (``rm_select[1]`` to ``tm_read[28]``; +3.066 to ``tm_read[30]``)
+     - +2.901 (``rm_select[1]`` to ``rm_read[31]``; ``rm_select[0]`` to ``rm_read[19]``)
 
-The first stage comes within 0.16 ns of its budget on the TM side. Its wire and pin buffer take what
+The first stage comes within 0.17 ns of its budget on the TM side (0.16 ns in ``signoff-14``, whose
+path the rest of this paragraph takes apart). Its wire and pin buffer take what
 was budgeted (0.139 ns, 3 fF), and the macro's clock-to-output 5.565 ns, but the macro's clock arrives
 0.441 ns after the pin register's (late against early, with the derates) and 0.245 ns after it once the
 reconvergence credit of 0.196 ns is taken, where the budget counted 0.05 ns. The worst path into the read registers
@@ -675,13 +677,15 @@ leaves at the block's early end (trial ``grt-det-3``). On the same tree the glob
 extraction, 0.375 ns without. Its early end was then the sine table's SRAM clock alone, 0.021 ns ahead of
 the first register: the SRAMs hang a buffer ahead of the registers for their reads, and that read has
 +1.417 ns. The repair stage now gives an SRAM clock pin that arrives before every register a
-``sg13g2_buf_4`` for its buffer (a what-if on ``signoff-16``: 0.586 ns). The build of record,
-``signoff-17``, meets the skew: 0.586 ns with the derates, insertion 2.050 to 2.636 ns, 0.352 ns without
-the derates; the write clock 0.230 ns.
+``sg13g2_buf_4`` for its buffer (a what-if on ``signoff-16``: 0.586 ns). The build ``signoff-17`` met
+the skew: 0.586 ns with the derates, insertion 2.050 to 2.636 ns, 0.352 ns without the derates. The build
+of record, ``signoff-18``, on the grid of commit ``0bc533c`` and from one clean ``make signoff``, reads
+0.550 ns with the derates, insertion 2.065 to 2.615 ns, and 0.316 ns without them; the write clock
+0.230 ns (0.049 ns without derates). Its detour step fed 15 late leaf buffers anew and left none.
 
 The chip sees the block's tree through the timing models. Every synchronous input is captured 2.1 to
-2.6 ns after the edge at the clock pin at the slow corner, so the models ask up to 1.205 ns of hold at a
-functional input pin (0.561 ns at the fast corner) and let the data arrive after the capturing edge. The
+2.6 ns after the edge at the clock pin at the slow corner, so the models ask up to 1.217 ns of hold at a
+functional input pin (0.566 ns at the fast corner; views of ``signoff-18``, run ``views-18``) and let the data arrive after the capturing edge. The
 port budgets count from the mean arrival at the block's port registers, which assumes that the chip
 balances its tree against the models' clock tree paths; the integration notes, section "Input hold
 requirement", give the figures and the other way to meet them.
@@ -807,8 +811,8 @@ Power grid
 ~~~~~~~~~~
 
 The grid has Metal1 rails along the rows and vertical TopMetal1 straps in VSS and VDD pairs. Each rail
-joins each strap of its net that it crosses by a narrow via stack of eight cuts a layer (3.16 um wide), in
-the middle of the strap, so that Metal2 to Metal5 stay free for signals under the rest of the strap.
+joins each strap of its net that it crosses by a narrow via stack of four Via1 columns
+(``RAIL_STACK_COLUMNS``; eight up to release 1.2's build ``signoff-17``), in the middle of the strap, so that Metal2 to Metal5 stay free for signals under the rest of the strap.
 Horizontal Metal5 tie bars, 1.2 um wide in the middle of a row, one in every row with the nets alternating
 (a bar of each net every two rows, 7.56 um), join every TopMetal1 strap of their net and touch no rail.
 Over the SRAMs, 3 um Metal5 straps at a 20 um pitch cross the macros' Metal4 supply pins and reach up to
@@ -830,27 +834,27 @@ The TopMetal1 straps are of four kinds.
      - Core width / 5 = 435.46 um apart, the first half a pitch from the west edge
    * - Fill
      - 8
-     - 12 (``FILL_PAIRS`` = 3 between two tapped pairs)
-     - Evenly spaced in the gap between two tapped pairs, 87.8 um apart
+     - 24 (``FILL_PAIRS`` = 6 between two tapped pairs)
+     - Evenly spaced in the 373.46 um gap between two tapped pairs, 53.35 um apart
    * - Channel
      - 8
-     - 3 in this floorplan
+     - 1 in this floorplan (x 2153.80 um, between the RM quad and the core's east edge)
      - In each gap beside a macro that is narrower than the pair pitch and that no other pair crosses (the
        slots of both quads and the east end of the RM quad), kept the pair spacing clear of a pair that
        reaches into the gap
    * - Edge
      - 8
-     - 2 in this floorplan
+     - 3 in this floorplan
      - The fewest pairs between a core edge and the nearest pair that bring the one-sided run at the edge,
        and the half runs between them, down to the half run between two fill pairs (the west band,
-       186.73 um: pairs at x 40.87 and 119.56 um, runs of 29.35 um)
+       186.73 um: pairs at x 29.62, 85.83 and 142.04 um, runs of 18.10 um)
 
 The two straps of a pair are 4 um apart. Only the tapped straps carry a pin. The kit allows TopMetal1
 30 um wide without a slit (Slt.c.TM1), and the script stops on a tapped strap of 30 um or more. The script finds the channels
 from the macros' places, so it follows a change of the floorplan, and it stops if the number of tapped straps
-of a net differs from ``SUPPLY_TAPS``. On the floorplan of this block ``pdngen`` leaves out 72 rail stacks of
-one VSS fill strap at x 780.6 um, where the strap overlaps the ends of the rails at a macro's halo by only
-0.86 um (PDN-0110); those rails take their current from the straps on their other side.
+of a net differs from ``SUPPLY_TAPS``. With three fill pairs ``pdngen`` left out 72 rail stacks of one VSS
+fill strap at x 780.6 um, where the strap overlapped the ends of the rails at a macro's halo by only 0.86 um
+(PDN-0110); with six it reports no such strap (``signoff-18``, ``3_pdn`` stage).
 
 Limits at the workload's power
 ''''''''''''''''''''''''''''''
@@ -984,6 +988,17 @@ TopMetal1 slit rule (30 um without a slit, Slt.c.TM1, ten faults), so that grid 
 no rail's one-sided run at the west edge is longer than the half run between two fill pairs: no segment or
 via is over the limit, the worst rails (78.5% VDD at 231.0, 778.7 um and 87.6% VSS at 197.8, 835.4 um) lie
 at the tapped straps' rail stacks within the pins' height, and the DRC run finds no Slt.c.TM1 fault.
+
+Later builds moved the worst rails into the south channel, between the south macro row and the core's
+edge, where the sample tree's ``sg13g2_buf_16`` buffers draw much of the current: ``signoff-17`` read
+118.9% (VDD) and 119.6% (VSS) there, 8 and 10 segments over. The rails beside a tapped strap carry current
+sideways to the straps without a tap as well as their own cells' current, and a rail stack of fewer cuts
+is a worse way in for that lateral current; more fill pairs shorten every rail's run to a strap. Grid
+trials on ``signoff-14``'s block (record "Release 1.2 rebuilt: the detour step at global route, and one
+clean make signoff") found six fill pairs of four-column stacks within the limit (``grid-23``), and that is
+the grid of commit ``0bc533c``. Its clean build ``signoff-18`` reads 87.3% (VDD, 649.02, 158.76 um) and
+94.2% (VSS, 632.70, 147.42 um) on Metal1, none over, every via within 23.9% and Metal5 within 24.4%, and
+an IR drop of 0.326% / 0.352% at 1.25 times peak (``make check-power-grid``).
 
 RTL freeze
 ----------

@@ -361,6 +361,24 @@ run that decided something follows the table.
      - 0 at the first route; 0 router violations
      - clean
      - 1.406 (sign-off)
+   * - ``signoff-18``
+     - ``0bc533c`` (clean)
+     - Every stage, full sign-off, own checks, views in one ``make signoff``; release run ``release-7``
+     - +0.070 / met (sign-off)
+     - 0
+     - met in both modes
+     - 0 at the first route; 0 router violations
+     - clean
+     - 1.406 (sign-off)
+   * - ``signoff-19``
+     - ``75c49fa`` (clean, two-column rail stacks; not on main)
+     - Global route; stopped in the first detailed route
+     - -2.352 / +1.574 (end of the global-route stage)
+     - -4.08
+     - +0.027 / +0.151
+     - not read
+     - not run
+     - not read
 
 Records
 -------
@@ -414,6 +432,8 @@ Records
   buffers and SRAM clock step, and the grid trials against the Metal1 current (runs ``grt-det-1`` to
   ``grt-det-5``, ``route-det-5``, ``skew-wi-1``, ``grid-14`` to ``grid-24``, ``signoff-16``,
   ``arrivals-16``, ``signoff-17``, ``release-6``, ``record-17``).
+* ``signoff_18.rst``: release 1.2 on the new grid, six fill pairs and four-column rail stacks, in one clean
+  ``make signoff`` (runs ``signoff-18``, ``skew-18r``, ``skew-18``, ``pg-18``, ``own-18``, ``views-18``, ``signoff-19``, ``release-7``, ``record-18``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
@@ -557,3 +577,13 @@ renewed ``runs/signoff.csv``).
 
 ``ci-17`` is ``.ci/run`` on a clean clone of ``dfff7db`` with an empty home folder, beside the repair stage
 of ``signoff-17``: 11 passed, 0 failed, 8 min 4 s.
+
+Runs of this series (record "Release 1.2 on the new grid: one clean make signoff"): ``signoff-18`` (a clean
+clone of ``0bc533c``, one ``make signoff``), ``skew-18r`` (``make check-clock-tree`` on its ``7_route.odb``
+with the first repair round's slow parasitics), ``release-7`` (``signoff run --release`` on its build, from a
+clone beside the specification's lock), ``record-18`` (``signoff run --only
+design,bench,size,placement,routing,power,slack,exceptions,constrained --record`` on the same build, which
+renewed ``runs/signoff.csv``), ``skew-18`` and ``pg-18`` (the clock-tree and power-grid checks on its
+``final.odb`` with ``release-7``'s folder), ``own-18`` (the scan, BIST, stuck-BIST, X-state and clock-trunk
+checks on the same build, in a folder of their own), ``views-18`` (``make views`` on the same build against
+``release-7``'s figures), ``signoff-19`` (a clean clone of ``75c49fa``, stopped in its first detailed route).

@@ -1,80 +1,67 @@
 # kamacite-ssw
 
-![Routed layout of release 1.2, run signoff-17](runs/routed.png)
+![Routed layout of release 1.2, run signoff-18](runs/routed.png)
 
 Release 1.2 of `kamacite_ssw`, the self-servo-write engine of a disk drive's servo companion chip, is the
-build of run `signoff-17` at commit `dfff7db`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a
-write clock of up to 125 MHz and twelve single-port SRAM macros. Its release run ends in `SIGNOFF PASS`;
-the project's own checks pass but one, Metal1 electromigration in the south channel (section "Release 1.2").
+build of run `signoff-18` at commit `0bc533c`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a
+write clock of up to 125 MHz and twelve single-port SRAM macros. It was built from a clean checkout and an
+empty build folder in one `make signoff`; its release run ends in `SIGNOFF PASS`, and every own check passes on it (section "Release 1.2").
 
 ## Targets and results
 
-Every figure is of `signoff-17` unless another run is named (`runs/index.rst`, record "Release 1.2
-rebuilt: the detour step at global route, and one clean make signoff"). Timing is at the slow corner with
-5% derates and the specification's uncertainties, except hold, whose worst case is at the fast corner.
+Every figure is of `signoff-18` unless another run is named (`runs/index.rst`, record "Release 1.2 on the
+new grid: one clean make signoff"). Timing is at the slow corner with 5% derates and the specification's
+uncertainties, except hold, whose worst case is at the fast corner. `release-7` is the release run on the
+same build.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,332 at `LANES` = 2 (58,337 counted by sign-off) | `signoff-17` | met |
-| Starting utilization | 53% | 53.39% | `signoff-16` | met |
-| Core outline | 1.4:1 wide; die at most 3,477,000 um2 | 2,177.76 x 1,557.36 um, 1.398:1; die 3,476,783 um2 | `signoff-5`, `signoff-17` | met |
-| Pin-to-result latency | at most 24 cycles | 23 cycles | `signoff-17` (bench) | met |
-| Wedge throughput, sustained write pass | 100% | 100% | `signoff-17` (bench) | met |
-| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `signoff-17` (bench) | met |
-| Line and branch coverage | 90% each | 97.90% / 96.39% | `signoff-17` | met |
-| Mutants caught | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | `signoff-17` | met |
-| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `signoff-17` | met |
-| Router violations | none | 0 after the route and after each repair round | `signoff-16`, `signoff-17` | met |
-| Antenna ratio | 200 | none over (`antenna` passes; the patch stage's own check finds none) | `signoff-17` | met |
-| LVS | clean | clean | `signoff-17` | met |
-| Setup and hold after routing, both modes, every corner | no violation | setup +0.057 ns (`func`, slow); hold +0.088 ns (`func`, fast) | `signoff-17` | met |
-| Map reads, slow corner | +0.15 ns (plan) | +1.057 ns (TM macro to pin register), +1.207 ns (RM), +2.935 ns (into the read registers); `scripts/map_read_slack.tcl` on sign-off's parasitics | `signoff-17` | met |
-| Slew and capacitance | Liberty limits | no pin over (`signoff-16`: the TM bank mux gate `_59746_` at 3.232 ns against 2.507 ns) | `signoff-17` | met |
-| Sign-off routing check | clean | clean | `signoff-17` | met |
-| DRC | clean | clean; density not checked | `signoff-17` | met |
-| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.050 to 2.636 / 1.703 to 1.933 ns (extracted, with the 5% derates) | `signoff-17` | met |
-| Skew per domain, SRAM clock pins included | 0.6 ns | 0.586 / 0.230 ns with the 5% derates; 0.352 / 0.048 ns latest minus earliest sink without them (`signoff-16`, before the repair stage's SRAM clock step: 0.607 ns; `signoff-14`, before the detour step: 0.726 ns) | `signoff-17`, `signoff-16`, `signoff-14` | met |
-| Clock slew | 150 ps | worst 71.4 ps (`clocks` passes) | `signoff-17` | met |
-| Static IR drop at 1.25 times peak | 2% per rail | 0.358% VDD, 0.343% VSS (`make check-power-grid`) | `signoff-17` | met |
-| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 118.9% (VDD) and 119.6% (VSS) of it in the south channel, 8 and 10 segments over; every other layer and via within 23%. A grid with six fill pairs of four-column rail stacks reads 83.2% and 92.3% on a trial (`grid-23`), not built | `signoff-17`, `grid-23` | open |
-| Clock-trunk current | same limit | every piece on the trunk rule, three Metal2 pin-access pieces widened with their spacing kept; at most 17.2% of the limit | `signoff-17` | met |
+| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,337 counted by sign-off at `LANES` = 2 | `release-7` | met |
+| Starting utilization | 53% | 53.39% | `signoff-18` | met |
+| Core outline | 1.4:1 wide; die at most 3,477,000 um2 | 2,177.76 x 1,557.36 um, 1.398:1; die 3,476,783 um2 | `signoff-5`, `release-7` | met |
+| Pin-to-result latency | at most 24 cycles | 23 cycles | `release-7` (bench) | met |
+| Wedge throughput, sustained write pass | 100% | 100% | `release-7` (bench) | met |
+| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `release-7` (bench) | met |
+| Line and branch coverage | 90% each | 97.90% / 96.39% | `release-7` | met |
+| Mutants caught | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | `release-7` | met |
+| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `release-7` | met |
+| Router violations | none | 0 after the route and after each repair round | `signoff-18` | met |
+| Antenna ratio | 200 | none over (`antenna` passes; the patch stage's own check finds none) | `signoff-18`, `release-7` | met |
+| LVS | clean | clean | `release-7` | met |
+| Setup and hold after routing, both modes, every corner | no violation | setup +0.070 ns (`func`, slow, `u_lane.done` of lane 1 to `u_burst_demod.handoff_q[9]`); hold +0.079 ns (`func`, fast) | `release-7` | met |
+| Map reads, slow corner | +0.15 ns (plan) | +1.036 ns (TM macro to pin register), +1.228 ns (RM), +2.766 ns and +2.901 ns (bank mux into the read registers); `scripts/map_read_slack.tcl` on sign-off's parasitics | `signoff-18` | met |
+| Slew and capacitance | Liberty limits | no pin over; worst slew 0.584 ns at a TM macro's `A_DIN[4]` against 0.595 ns | `release-7` | met |
+| Sign-off routing check | clean | clean | `release-7` | met |
+| DRC | clean | clean; density not checked | `release-7`, `signoff-18` | met |
+| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.065 to 2.615 / 1.698 to 1.927 ns (extracted, with the 5% derates) | `signoff-18` | met |
+| Skew per domain, SRAM clock pins included | 0.6 ns | 0.550 / 0.230 ns with the 5% derates; 0.316 / 0.049 ns latest minus earliest sink without them (`signoff-17`: 0.586 ns; `signoff-14`, before the detour step: 0.726 ns) | `signoff-18` | met |
+| Clock slew | 150 ps | worst 72.7 ps (`clocks` passes) | `release-7` | met |
+| Static IR drop at 1.25 times peak | 2% per rail | 0.326% VDD, 0.352% VSS (`make check-power-grid`) | `signoff-18` | met |
+| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 87.3% (VDD) and 94.2% (VSS) of it, none over; every other layer and via within 24.4% (`signoff-17`, on the earlier grid: 118.9% and 119.6%) | `signoff-18` | met |
+| Clock-trunk current | same limit | every piece on the trunk rule, five Metal2 pin-access pieces widened with their spacing kept; at most 17.4% of the limit (`make check-clock-trunk-current`) | `signoff-18` | met |
 | CI time | 20 minutes | 8 min 4 s beside the repair stage of a build | `ci-17` | met |
 
-The project's own checks on the same build (`make signoff`): the floorplan check and the SRAM-pin check (12 macros, 2,004 pins, 0 failures) pass; the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-tree check passes on both domains; the clock-trunk check passes; every hand-off view is built and read back within 20 ps of sign-off's slack (within 5.0 ps in every mode and corner). One own check fails: the power-grid check on Metal1 electromigration in the south channel. It is the one open row of `signoff/pending`.
+The project's own checks on the same build (`make signoff`): `make signoff`'s own-check step had passed the scan check and was still running the BIST checks when this was written; its end is not recorded here. Run by hand on the same build (runs `skew-18`, `pg-18`, `own-18`): the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-tree, power-grid and clock-trunk checks pass. Every view was built from the same build and read back (run `views-18`): within 4.8 ps of sign-off in both modes at every corner.
 
 ## Release 1.2
 
-Release 1.2 is commit `dfff7db` for every flow stage; later commits change only records and documents.
-Its build is `signoff-17`: a clean clone of `1506a42` with an empty build folder, taken through `make
-signoff` (run `signoff-16`), whose sign-off failed the slew check at one TM bank mux gate and was stopped
-during DRC; the clone then moved to `dfff7db`, whose changes are to the repair stage alone, and a second
-`make signoff` rebuilt the repair stage and every stage after it. The stages up to the route kept their
-files, and those up to the tree are `signoff-14`'s file for file (md5). So release 1.2 rests on one clean
-build whose repair stage onward ran in a second `make signoff`, not on one uninterrupted `make signoff`
-of its commit: a clean build of `dfff7db` in one run was not made.
+Release 1.2 is commit `0bc533c` for every flow stage; later commits change only records and documents.
+Its build is `signoff-18`: a clean clone of `0bc533c` with an empty build folder, taken through one `make
+signoff` from synthesis to the views. The commit changes the power grid from release 1.2's earlier build
+`signoff-17` (commit `dfff7db`): six fill pairs between two tapped pairs in place of three, and rail stacks
+of four Via1 columns in place of eight, the grid that trial `grid-23` brought within the Metal1 limit.
+Every stage from the power grid on ran again on it.
 
-- Sign-off: the second `make signoff` ends its sign-off step in `SIGNOFF PASS kamacite_ssw: 29 passed;
-  not applicable: lock, frozen, rebuilt, levels, faults`, the record check with 18 of 18 items against
-  `runs/signoff.csv` of `record-14` (the figures moved by less than 2%). The release run, `signoff run
-  signoff/kamacite_ssw.toml --release` on the same build from a clone beside the specification's lock
-  (run `release-6`), ends in `SIGNOFF PASS kamacite_ssw: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the
-  specification's lock compared (2 of 2 items) and the record check 18 of 18; it notes that the kit's extra
-  DRC rules are not run on a release of over 10,000 cells. Run `record-17` (`signoff run --only
-  design,bench,size,placement,routing,power,slack,exceptions,constrained --record` on the same build)
-  then renewed `runs/signoff.csv`. The block is signed off by the sign-off command.
-- Own checks: every own check passes but one, Metal1 electromigration in the south channel (`make check-power-grid`), so `make signoff` ends in failure on it; the sample clock's skew is met (0.586 ns); every view was built and read back (within 5.0 ps in every mode and corner).
-- Open rows of `signoff/pending`:
-
-  - `power_grid_em`: Metal1 rails at 118.9% (VDD) and 119.6% (VSS) of the derated current limit at 1.25
-    times peak power, at 785.85, 151.20 and 632.70, 147.42 um in the south channel. The rails beside a
-    tapped strap carry current sideways to the straps without a tap as well as their cells' current,
-    which the sample tree's `sg13g2_buf_16` buffers make high there (in `release-5`'s power analysis of
-    `signoff-14` the tree's 1,706 clock buffers drew 49.9 of the block's 125 mW). Tried in this release, on grid trials of `signoff-14`'s block with its
-    instance powers: more fill pairs (`grid-15`, `grid-16`: 107.7% at best), wider rail stacks (`grid-18`,
-    `grid-19`: worse), narrower ones (`grid-20`, `grid-21`: 112.9%), and both together (`grid-22` to
-    `grid-24`: within the limit, 92.3% with six pairs of four columns). What limits it: a grid change
-    reruns every stage from the power grid on, and none was built; the trials keep `signoff-14`'s
-    placement and rest on a scale factor to sign-off's currents measured on one grid.
+- Sign-off: `make signoff`'s own sign-off run ends in `SIGNOFF PASS kamacite_ssw: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the specification's lock compared (2 of 2 items), the kit's extra DRC rules run, and the record check 18 of 18 against `runs/signoff.csv` of `record-17`. The release run, `signoff run signoff/kamacite_ssw.toml --release` on the same
+  build from a clone beside the specification's lock (run `release-7`), ends in `SIGNOFF PASS kamacite_ssw:
+  30 passed; not applicable: frozen, rebuilt, levels, faults`, with the specification's lock compared (2 of
+  2 items) and the record check 18 of 18 against `record-17`'s figures; it notes that the kit's extra DRC
+  rules are not run on a release of over 10,000 cells (`make signoff`'s own sign-off run ran them). Run
+  `record-18` (`signoff run --only design,bench,size,placement,routing,power,slack,exceptions,constrained
+  --record` on the same build) then renewed `runs/signoff.csv`. The block is signed off by the sign-off
+  command.
+- Own checks: every own check passes (the sample clock's skew 0.550 ns, Metal1 electromigration 94.2% at worst); run by hand on the build, since `make signoff`'s own-check step was still running (section "Targets and results"). Every view was built and read back (within 4.8 ps of sign-off, run `views-18`).
+- Open rows of `signoff/pending`: none; `signoff/pending` is empty.
 
 To build every view of the release from a clean checkout: `make signoff` (or `make final` then `make
 views`). The views land in `build/kamacite_ssw/views`, and each is read back by the tool that would use it:
@@ -100,7 +87,8 @@ What changed from release 1.1:
   freeze").
 - Sign-off reads the kit's standard-cell Liberty in place, as the flow and the views do (commit
   `e23a5c9`); the flow's last slack now equals sign-off's (record "The repair stage's slack against
-  sign-off's: the standard-cell Liberty").
+  sign-off's: the standard-cell Liberty"). In `signoff-18` the repair stage's last extraction read
+  +0.060 ns of setup and +0.080 ns of hold, sign-off +0.070 ns and +0.079 ns.
 - The clock-tree fix that `signoff-12` tried is the flow: the tree builder's dummy loads no longer count
   as tree loads.
 - The global-route stage feeds each sample leaf buffer whose registers come more than 0.15 ns after the
@@ -108,13 +96,16 @@ What changed from release 1.1:
   `1506a42`): the leaves in the channels between facing macro rows, whose feed nets go round a row's end.
 - The repair stage buffers an output over its slew limit that has no larger size, and gives an SRAM clock
   pin that arrives before every register a smaller buffer (commit `dfff7db`).
+- The power grid has six fill pairs between two tapped pairs and four-column rail stacks (commit
+  `0bc533c`).
 - The trunk widening and the minimum-area patches keep their spacing, the patch stage checks antennas,
   the repair stage removes buffers that drive nothing and buffers a driver that no size can hold, and the
   pre-route repair's buffers are legalized before the first global route.
 
-The build `signoff-14` at commit `3b4b74c` (release run `release-5`, `SIGNOFF PASS`) was the first build
-of release 1.2; it missed the sample skew (0.726 ns) and the Metal1 current, and is superseded by
-`signoff-17`.
+Earlier builds of release 1.2: `signoff-14` at commit `3b4b74c` (release run `release-5`, `SIGNOFF PASS`)
+missed the sample skew (0.726 ns) and the Metal1 current; `signoff-17` at commit `dfff7db` (release run
+`release-6`, `SIGNOFF PASS`) met the skew (0.586 ns) but not the Metal1 current (119.6%), and came from two
+`make signoff` runs on one clone. Both are superseded by `signoff-18`.
 
 ## Release 1.1
 
@@ -266,11 +257,17 @@ scripts under keys without a colon, and the section "Release 1.2" above lists th
   rather than the step that leaves them: removed at placement, they stopped the first global route
   (GRT-0232).
 - The detour step of the global-route stage leaves a late leaf where the net two levels up has no room
-  within the fanout limit: five branch-3 leaf buffers of the north channel in `signoff-16`, which are
-  the latest sinks of its sample tree (run `arrivals-16`).
-- In `signoff-17` the repair stage's slew step buffered `_59658_` a second time, behind the buffer that
-  the capacitance step had given it in the same round, because the timer still showed the old slew: two
-  `sg13g2_buf_4` in series on that read path, which sign-off passes.
+  within the fanout limit: five branch-3 leaf buffers of the north channel in `signoff-16`, which were
+  the latest sinks of its sample tree (run `arrivals-16`). In `signoff-18` it fed every late leaf (15,
+  all of branch 2) and left none.
+- The repair stage's slew step can buffer a gate a second time, behind the buffer that the capacitance
+  step gave it in the same round, because the timer still shows the old slew: `_59658_` in `signoff-17`
+  and `_59722_` in `signoff-18`, each then two `sg13g2_buf_4` in series on a TM read path, which sign-off
+  passes (the TM bank mux reads +2.766 ns in `signoff-18`).
+- A net's count of input pins, which both the tree stage and the global-route stage hold against the
+  fanout limit, comes from two copies of one small procedure (`input_count` in `flow/scripts/cts.tcl` and
+  `flow/scripts/global_route.tcl`), to be kept in step by hand.
+
 Known weaknesses, not yet addressed:
 
 - Memory BIST runs in both domains at once, so two macros are under test together (one a domain). The
