@@ -587,3 +587,8 @@ renewed ``runs/signoff.csv``), ``skew-18`` and ``pg-18`` (the clock-tree and pow
 ``final.odb`` with ``release-7``'s folder), ``own-18`` (the scan, BIST, stuck-BIST, X-state and clock-trunk
 checks on the same build, in a folder of their own), ``views-18`` (``make views`` on the same build against
 ``release-7``'s figures), ``signoff-19`` (a clean clone of ``75c49fa``, stopped in its first detailed route).
+
+``ci-18`` is ``.ci/run`` on a clean clone of ``0bc533c`` with an empty home folder, beside the own checks and
+views of ``signoff-18``: 11 passed, 0 failed, 11 min 43 s. Its placed database is ``signoff-18``'s (md5 of
+``4_place.odb``), so its floorplan and SRAM-pin checks (``make check-floorplan``, ``make check-sram-pins``)
+passed on the build of record.

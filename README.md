@@ -39,7 +39,7 @@ same build.
 | Static IR drop at 1.25 times peak | 2% per rail | 0.326% VDD, 0.352% VSS (`make check-power-grid`) | `signoff-18` | met |
 | Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 87.3% (VDD) and 94.2% (VSS) of it, none over; every other layer and via within 24.4% (`signoff-17`, on the earlier grid: 118.9% and 119.6%) | `signoff-18` | met |
 | Clock-trunk current | same limit | every piece on the trunk rule, five Metal2 pin-access pieces widened with their spacing kept; at most 17.4% of the limit (`make check-clock-trunk-current`) | `signoff-18` | met |
-| CI time | 20 minutes | 8 min 4 s beside the repair stage of a build | `ci-17` | met |
+| CI time | 20 minutes | 11 min 43 s beside the own checks of a build (`ci-17`: 8 min 4 s) | `ci-18` | met |
 
 The project's own checks on the same build (`make signoff`): `make signoff`'s own-check step had passed the scan check and was still running the BIST checks when this was written; its end is not recorded here. Run by hand on the same build (runs `skew-18`, `pg-18`, `own-18`): the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-tree, power-grid and clock-trunk checks pass. Every view was built from the same build and read back (run `views-18`): within 4.8 ps of sign-off in both modes at every corner.
 
@@ -152,8 +152,8 @@ database, the floorplan and scan check (`make check-floorplan`), the SRAM-pin ch
 (`make check-sram-pins`) and the patch-stage tests (`make test-wire-turns`, `test-trunk-widen`,
 `test-min-area`, `test-patch-antenna`). It prints `N passed, N failed` and fails on any failed step. On a
 clean clone with an empty home folder it took 8 min 57 s beside the placement of a clean build (run
-`ci-15`) and 13 min 27 s beside a release run (run `ci-16`), 11 steps passing, most of it in `make place`
-and the mutant runs.
+`ci-15`), 13 min 27 s beside a release run (run `ci-16`) and 11 min 43 s beside the own checks of a
+clean build (run `ci-18`), 11 steps passing, most of it in `make place` and the mutant runs.
 
 The flow stages run from the repository root and write to `build/kamacite_ssw/`:
 
