@@ -83,6 +83,6 @@ Sign-off of ``signoff-18``
   same place as ``signoff-17``'s worst VSS segment, which read 119.6%), none over; Via1 to Via4 at most
   23.9%, Metal5 24.4%, TopMetal1 5.3%; IR drop 0.326% / 0.352% at 1.25 times peak. The trial ``grid-23``
   on ``signoff-14``'s block had foreseen 83.2% / 92.3%.
-* Own checks in ``make signoff``: ``make signoff``'s own-check step (floorplan, SRAM pins, scan, BIST, stuck BIST, X-state, clock tree, power grid, clock trunk) had passed the scan check and was running the BIST checks when this record was written; its end is not recorded here. The same scripts run by hand on the same build (runs ``skew-18``, ``pg-18`` and ``own-18``, the last with ``OWNCHECK_DIR`` and ``CHECK_DB`` set to a folder of its own and ``final.odb``) pass: the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-trunk check passes, every piece at most 17.4% of its limit with five Metal2 pin-access pieces widened; the clock-tree and power-grid checks pass as above. The views were built from the same build and ``release-7``'s folder (run ``views-18``): every view built, and the read-back of the netlist with each corner's SPEF and the exported SDC agrees with sign-off within 4.8 ps in both modes at every corner; the one-instance wrapper reads hold -1.217 / -0.791 / -0.566 ns (slow / typical / fast), the input hold requirement of the integration notes.
+* Own checks in ``make signoff``: ``make signoff``'s own-check step passes every check: the floorplan check, the SRAM-pin check (12 macros, 2,004 pins, 0 failures), scan (9 chains, 4,972 shifts), BIST (28,235 and 2,575 cycles), stuck BIST (flagged after 23,517 cycles), X-state (1,245 checks), the clock tree (0.550 ns and 0.230 ns), the power grid and the clock trunk; its views step then built every view and read it back within 4.8 ps of sign-off. ``make signoff`` ended at 05:10 with "signoff: verdict PASS, own checks passed, views built". The same scripts run by hand on the same build (runs ``skew-18``, ``pg-18`` and ``own-18``, the last with ``OWNCHECK_DIR`` and ``CHECK_DB`` set to a folder of its own and ``final.odb``) pass: the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-trunk check passes, every piece at most 17.4% of its limit with five Metal2 pin-access pieces widened; the clock-tree and power-grid checks pass as above. The views were built from the same build and ``release-7``'s folder (run ``views-18``): every view built, and the read-back of the netlist with each corner's SPEF and the exported SDC agrees with sign-off within 4.8 ps in both modes at every corner; the one-instance wrapper reads hold -1.217 / -0.791 / -0.566 ns (slow / typical / fast), the input hold requirement of the integration notes.
 
 What was not run: the two-column grid of ``signoff-19`` past its global route.
