@@ -298,12 +298,22 @@ class WritePhase:
             d += period
         return sat(256 * d - residual, 24)
 
-    def step(self, cycles, period, residual):
-        """step(cycles, period, residual) -> (error, descriptor): update from one event, next descriptor."""
+    def ratio(self, period):
+        """ratio(period) -> int: write clocks per sample cycle in 1/65536 for one tick's period, 18 bits."""
+        if period == 0:
+            return 0
+        return min(self.write_clocks // period, 2**18 - 1)
+
+    def step(self, cycles, period, residual, ratio_period=None):
+        """step(cycles, period, residual, ratio_period) -> (error, descriptor): update from one event, next descriptor.
+
+        ratio_period is the period of the tick whose ratio the step reads (default: period)."""
         e = self.error(cycles, period, residual)
         correction = 0
         if abs(e) > self.step_tol:
-            correction = -((e + 128) >> 8)
+            c = -((e + 128) >> 8)
+            r = self.ratio(period if ratio_period is None else ratio_period)
+            correction = (c * r + 32768) >> 16
             self.count = 0
         else:
             self.integral = sat(self.integral + e, 24)

@@ -114,6 +114,52 @@ module write_phase (
         end
     end
 
+    // Write clocks per sample cycle
+
+    // ratio = min(floor(WRITE_CLOCKS / P), 2**18 - 1), the ratio of the clocks in 1/65536, for the P that
+    // each tick closes. A restoring division starts at the tick and takes one quotient bit a cycle, so the
+    // ratio changes 19 cycles after the tick. It is zero until a second tick gives a period.
+    logic [4:0]  ratio_count;
+    logic [15:0] ratio_divisor;
+    logic [15:0] ratio_remainder;
+    logic [17:0] ratio_dividend;
+    logic [16:0] ratio_quotient;
+    logic        ratio_saturate;
+    logic [17:0] ratio;
+    logic [16:0] ratio_partial;
+    logic [17:0] ratio_trial;
+    logic        ratio_bit;
+
+    assign ratio_partial = {ratio_remainder, ratio_dividend[17]};
+    assign ratio_trial = {1'b0, ratio_partial} - {2'b00, ratio_divisor};
+    assign ratio_bit = ~ratio_trial[17];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ratio_count <= 5'd0;
+            ratio <= 18'd0;
+        end else if (wedge_tick & tick_seen) begin
+            ratio_count <= 5'd18;
+        end else if (ratio_count != 5'd0) begin
+            ratio_count <= ratio_count - 5'd1;
+            if (ratio_count == 5'd1)
+                ratio <= ratio_saturate ? 18'h3FFFF : {ratio_quotient[16:0], ratio_bit};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (wedge_tick & tick_seen) begin
+            ratio_divisor <= since_tick;
+            ratio_remainder <= {2'b00, write_clocks[31:18]};
+            ratio_dividend <= write_clocks[17:0];
+            ratio_saturate <= {2'b00, write_clocks[31:18]} >= since_tick;
+        end else if (ratio_count != 5'd0) begin
+            ratio_remainder <= ratio_bit ? ratio_trial[15:0] : ratio_partial[15:0];
+            ratio_dividend <= {ratio_dividend[16:0], 1'b0};
+            ratio_quotient <= {ratio_quotient[15:0], ratio_bit};
+        end
+    end
+
     // Loop sequence
 
     typedef enum logic [1:0] {
@@ -359,36 +405,60 @@ module write_phase (
 
     // Correct the next interval
 
-    // -((e + 128) >>> 8) is ~(e >>> 8) + ~e[7], one increment.
-    logic [16:0] correction;
-    logic [9:0]  interval_lower;
-    logic [8:0]  interval_upper;
-    logic [9:0]  interval_lower_held;
+    // The step in sample cycles, c = -((e + 128) >>> 8), is ~(e >>> 8) + ~e[7], one increment. It is
+    // converted to write clocks as (c * ratio + 32768) >>> 16: the product in two 9-bit halves of the
+    // ratio, their sum, and its rounding bit added with the fraction's carry.
+    logic [16:0] correction_cycles;
+    logic [24:0] correction_low;
+    logic [24:0] correction_high;
+    logic [33:0] correction_product;
+    logic [17:0] correction;
+    logic        correction_round;
+    logic [10:0] interval_lower;
+    logic [10:0] interval_upper;
+    logic [10:0] interval_lower_held;
     logic [15:0] interval;
 
     always_ff @(posedge clk) begin
         if (stage[4]) begin
             if (error_large)
-                correction <= ~{error_value[23], error_value[23:8]} + {16'd0, ~error_value[7]};
+                correction_cycles <= ~{error_value[23], error_value[23:8]} + {16'd0, ~error_value[7]};
             else
-                correction <= 17'd0;
+                correction_cycles <= 17'd0;
         end
     end
 
-    assign interval_lower = {1'b0, write_clocks[24:16]} + {1'b0, correction[8:0]} + {9'd0, fraction_carry};
-    assign interval_upper = {2'b00, write_clocks[31:25]} + {correction[16], correction[16:9]}
-                            + {8'd0, interval_lower_held[9]};
+    always_ff @(posedge clk) begin
+        if (stage[5]) begin
+            correction_low <= $signed(correction_cycles) * $signed({1'b0, ratio[8:0]});
+            correction_high <= $signed(correction_cycles) * $signed({1'b0, ratio[17:9]});
+        end
+    end
+
+    assign correction_product = {correction_high, 9'd0} + {{9{correction_low[24]}}, correction_low};
 
     always_ff @(posedge clk) begin
-        if (stage[5])
+        if (stage[6]) begin
+            correction <= correction_product[33:16];
+            correction_round <= correction_product[15];
+        end
+    end
+
+    assign interval_lower = {2'b00, write_clocks[24:16]} + {2'b00, correction[8:0]}
+                            + {10'd0, fraction_carry} + {10'd0, correction_round};
+    assign interval_upper = {4'd0, write_clocks[31:25]} + {{2{correction[17]}}, correction[17:9]}
+                            + {9'd0, interval_lower_held[10:9]};
+
+    always_ff @(posedge clk) begin
+        if (stage[7])
             interval_lower_held <= interval_lower;
     end
 
     always_ff @(posedge clk) begin
-        if (stage[6]) begin
-            if (interval_upper[8])
+        if (stage[8]) begin
+            if (interval_upper[10])
                 interval <= 16'd1;
-            else if (interval_upper[7])
+            else if (interval_upper[9:7] != 3'd0)
                 interval <= 16'hFFFF;
             else if ({interval_upper[6:0], interval_lower_held[8:0]} == 16'd0)
                 interval <= 16'd1;

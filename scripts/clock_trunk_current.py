@@ -1,4 +1,4 @@
-# Sample clock trunk current
+# Clock trunk current
 
 import argparse
 import os
@@ -9,8 +9,8 @@ import odb
 from openroad import Design, Tech
 
 TRUNK_RULE = "clock_trunk"
-ROOT_NET = "clk_s"
-PERIOD_NS = 7.518
+# Each trunk's root net, the clock it carries and that clock's period
+ROOTS = {"clk_s": ("clk_sample", 7.518), "clk_w": ("clk_write", 8.0)}
 SUPPLY = 1.2
 MARGIN = 1.25
 DERATE = 0.6
@@ -116,7 +116,7 @@ def pieces(net, dbu):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Sample clock trunk current")
+    parser = argparse.ArgumentParser(description="Clock trunk current")
     parser.add_argument("database", help="routed or final database")
     parser.add_argument("spef", help="extracted parasitics of that database")
     parser.add_argument("--report", help="write the result to this file")
@@ -154,21 +154,44 @@ def main():
     say(f"parasitics {args.spef}")
     scale = float(design.evalTclString("sta::unit_scale capacitance"))
 
-    # Find the trunk by its rule
-    nets = [net for net in block.getNets()
-            if net.getNonDefaultRule() is not None and net.getNonDefaultRule().getName() == TRUNK_RULE]
-    names = sorted(net.getName() for net in nets)
-    if ROOT_NET not in names or not any(name.startswith("clk_sample_trunk_") for name in names):
-        raise CannotRun(f"no trunk with the rule {TRUNK_RULE} from {ROOT_NET}: found {names or 'none'}")
-    say(f"{len(nets)} trunk nets: {' '.join(names)}")
+    # Find the trunks by their rule, each from its root through buffers
+    nets = {net.getName(): net for net in block.getNets()
+            if net.getNonDefaultRule() is not None and net.getNonDefaultRule().getName() == TRUNK_RULE}
+    clocks = {}
+    for root, (clock, period) in ROOTS.items():
+        if root not in nets:
+            raise CannotRun(f"no trunk with the rule {TRUNK_RULE} from {root}: found {sorted(nets) or 'none'}")
+        queue = [nets[root]]
+        found = 0
+        while queue:
+            net = queue.pop()
+            if net.getName() in clocks:
+                continue
+            clocks[net.getName()] = (clock, period)
+            found += 1
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                for output in iterm.getInst().getITerms():
+                    following = output.getNet()
+                    if output.isOutputSignal() and following is not None and following.getName() in nets:
+                        queue.append(following)
+        if found < 2:
+            raise CannotRun(f"the trunk from {root} has no net after the root")
+        say(f"{clock} trunk: {found} nets from {root}")
+    stray = sorted(set(nets) - set(clocks))
+    if stray:
+        raise CannotRun(f"nets with the rule {TRUNK_RULE} on no trunk from {' or '.join(ROOTS)}: {' '.join(stray)}")
+    say(f"{len(nets)} trunk nets: {' '.join(sorted(nets))}")
 
     # Judge every piece against the derated limit
-    frequency = 1e9 / PERIOD_NS
     allowed = DERATE * EM_SHARE
     rows = []
     failures = []
-    for net in sorted(nets, key=lambda net: net.getName()):
-        name = net.getName()
+    for name in sorted(nets):
+        net = nets[name]
+        clock, period = clocks[name]
+        frequency = 1e9 / period
         found = pieces(net, dbu)
         if not found:
             failures.append(f"{name} has no routed wire")
@@ -192,17 +215,18 @@ def main():
                                 f"at {piece['at'][0]:.1f}, {piece['at'][1]:.1f}")
             size = f"{piece['size']} cuts" if piece["via"] else f"{piece['size']:.2f} um"
             unit = "mA/cut" if piece["via"] else "mA/um"
-            rows.append((name, piece["layer"], piece["rule"], size,
+            rows.append((name, clock, piece["layer"], piece["rule"], size,
                          f"{piece['length']:.1f} um", f"{piece['at'][0]:.1f}, {piece['at'][1]:.1f}",
                          f"{caps['Total'] * 1e15:.1f} fF", f"{current * 1e3:.4f} mA",
                          f"{DERATE * limits[piece['layer']]:.3g} {unit}", f"{limit * 1e3:.4f} mA", f"{use:.1f} %", verdict))
         say(f"{name}: {len(found)} pieces, {caps['Pin'] * 1e15:.1f} fF of pins and {caps['Wire'] * 1e15:.1f} fF of wire")
 
     # Print and write the table
-    report = [f"Sample clock trunk at {MARGIN} times its switched current: the net's whole capacitance (pins and "
-              f"extracted wire) times {SUPPLY} V times {frequency / 1e6:.0f} MHz, an upper bound for every piece, "
-              f"against {EM_SHARE:.0%} of the LEF DC limit derated to {DERATE:.0%}", ""]
-    headings = ("Net", "Layer", "Rule", "Width", "Length", "At (um)", "Load", "Current", "Derated", "Allowed", "Use", "")
+    rates = ", ".join(f"{clock} {1e3 / period:.0f} MHz" for clock, period in ROOTS.values())
+    report = [f"Clock trunks at {MARGIN} times their switched current: each net's whole capacitance (pins and "
+              f"extracted wire) times {SUPPLY} V times its clock's rate ({rates}), an upper bound for every "
+              f"piece, against {EM_SHARE:.0%} of the LEF DC limit derated to {DERATE:.0%}", ""]
+    headings = ("Net", "Clock", "Layer", "Rule", "Width", "Length", "At (um)", "Load", "Current", "Derated", "Allowed", "Use", "")
     widths = [max(len(str(row[i])) for row in [headings] + rows) for i in range(len(headings))]
     for row in [headings] + rows:
         report.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())

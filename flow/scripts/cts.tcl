@@ -250,6 +250,35 @@ clock_tree_synthesis -clk_nets [join $clock_nets] \
     -repair_clock_nets
 report_cts
 
+# Give the write trunk the wide rule and keep repair off it
+# From the root mux to the tree's first branch the write clock runs through
+# the delay buffers and the tree builder's root buffer, one load per net.
+# Each such net gets the sample trunk's rule; the first net with more than
+# one load is the first branch and stays on the tree's default rule.
+set write_trunk {}
+set net $write_root
+while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    lappend write_trunk $net
+    set net [[$inst findITerm X] getNet]
+}
+if {[llength $write_trunk] < $::env(WRITE_CLOCK_DELAY_CELLS) + 1} {
+    error "cts: the write trunk has [llength $write_trunk] nets, fewer than its root and delay buffers"
+}
+foreach net $write_trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_dont_touch [get_nets [lmap net $write_trunk {$net getName}]]
+puts "cts: write trunk on [join [lmap net $write_trunk {$net getName}]]"
+
 proc clock_tree_nets {root} {
     set nets [list $root]
     set queue [list $root]
@@ -275,6 +304,11 @@ proc input_count {net} {
         if {[$iterm getIoType] eq "INPUT"} { incr count }
     }
     return $count
+}
+
+# A trunk net carries no SRAM clock buffer
+proc on_trunk {net} {
+    return [expr {[$net getNonDefaultRule] ne "NULL"}]
 }
 
 # Give registers on inner tree nets a leaf buffer of their own
@@ -413,7 +447,7 @@ foreach inst [$block getInsts] {
         # buffer beside the leaf buffer and its clock at about the leaf registers'
         # arrival
         set feed [[$leaf findITerm A] getNet]
-        if {[input_count $feed] < $::env(CTS_CLUSTER_SIZE) &&
+        if {[input_count $feed] < $::env(CTS_CLUSTER_SIZE) && ![on_trunk $feed] &&
             ($beside eq "" || $distance < $beside_distance)} {
             set beside $leaf
             set beside_net $feed
@@ -422,7 +456,7 @@ foreach inst [$block getInsts] {
         set driver [$feed getFirstOutput]
         if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
         set parent [[[$driver getInst] findITerm A] getNet]
-        if {[input_count $parent] >= $::env(CTS_CLUSTER_SIZE)} continue
+        if {[input_count $parent] >= $::env(CTS_CLUSTER_SIZE) || [on_trunk $parent]} continue
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf
             set best_parent $parent

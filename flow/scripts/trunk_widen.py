@@ -1,4 +1,4 @@
-# Widen the sample trunk's narrow pieces
+# Widen the narrow pieces of the clock trunks
 #
 # The detailed router of the installed OpenROAD draws a net with a rule at
 # the default width within three tracks of a cell pin's access points, so a

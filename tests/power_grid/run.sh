@@ -65,12 +65,17 @@ expect fail grid_missing_currents "no current file" "${grid[@]}" "$missing" "$CA
 
 # Clock trunk
 trunk=(scripts/clock_trunk_current.py)
-expect pass trunk_good "clk_sample_trunk_0  Metal5" "${trunk[@]}" "$CASES/trunk.def" "$CASES/trunk.spef"
+expect pass trunk_good "clk_sample_trunk_0  clk_sample  Metal5" "${trunk[@]}" "$CASES/trunk.def" "$CASES/trunk.spef"
 expect fail trunk_unrouted "clk_s has no routed wire" "${trunk[@]}" "$CASES/trunk_unrouted.def" "$CASES/trunk.spef"
 expect fail trunk_narrow "clk_sample_trunk_0 narrower than clock_trunk on Metal5" \
   "${trunk[@]}" "$CASES/trunk_narrow.def" "$CASES/trunk.spef"
 expect fail trunk_heavy "clk_sample_trunk_0 on Metal5" "${trunk[@]}" "$CASES/trunk.def" "$CASES/trunk_heavy.spef"
 expect fail trunk_no_spef "no file" "${trunk[@]}" "$CASES/trunk.def" "$CASES/missing.spef"
+expect pass trunk_write_rate "clk_write_delay_1   clk_write   Metal5  clock_trunk  0.40 um  152.4 um  126.0, 90.0  98.5 fF   0.0185 mA" "${trunk[@]}" "$CASES/trunk.def" "$CASES/trunk.spef"
+expect fail trunk_no_write "no trunk with the rule clock_trunk from clk_w" \
+  "${trunk[@]}" "$CASES/trunk_no_write.def" "$CASES/trunk.spef"
+expect fail trunk_write_heavy "clk_write_delay_1 on Metal4" \
+  "${trunk[@]}" "$CASES/trunk.def" "$CASES/trunk_write_heavy.spef"
 
 echo "power_grid: $((runs - failures)) of $runs cases as expected"
 [ "$failures" -eq 0 ]
