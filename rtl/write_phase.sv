@@ -406,17 +406,17 @@ module write_phase (
     // Correct the next interval
 
     // The step in sample cycles, c = -((e + 128) >>> 8), is ~(e >>> 8) + ~e[7], one increment. It is
-    // converted to write clocks as (c * ratio + 32768) >>> 16: the product in two 9-bit halves of the
-    // ratio, their sum, and its rounding bit added with the fraction's carry.
+    // converted to write clocks as (c * ratio + 32768) >>> 16, with the product taken in four 5-bit slices
+    // of the ratio and summed over two stages, so that no stage holds more than a small multiply or one
+    // wide add.
     logic [16:0] correction_cycles;
-    logic [24:0] correction_low;
-    logic [24:0] correction_high;
+    logic [20:0] partial [4];
+    logic [23:0] partial_high;
+    logic [25:0] partial_low;
     logic [33:0] correction_product;
     logic [17:0] correction;
     logic        correction_round;
-    logic [10:0] interval_lower;
-    logic [10:0] interval_upper;
-    logic [10:0] interval_lower_held;
+    logic [19:0] interval_sum;
     logic [15:0] interval;
 
     always_ff @(posedge clk) begin
@@ -430,40 +430,42 @@ module write_phase (
 
     always_ff @(posedge clk) begin
         if (stage[5]) begin
-            correction_low <= $signed(correction_cycles) * $signed({1'b0, ratio[8:0]});
-            correction_high <= $signed(correction_cycles) * $signed({1'b0, ratio[17:9]});
+            partial[0] <= $signed(correction_cycles) * $signed({1'b0, ratio[4:0]});
+            partial[1] <= $signed(correction_cycles) * $signed({1'b0, ratio[9:5]});
+            partial[2] <= $signed(correction_cycles) * $signed({1'b0, ratio[14:10]});
+            partial[3] <= $signed(correction_cycles) * $signed({3'b000, ratio[17:15]});
         end
     end
 
-    assign correction_product = {correction_high, 9'd0} + {{9{correction_low[24]}}, correction_low};
-
     always_ff @(posedge clk) begin
         if (stage[6]) begin
+            partial_high <= {partial[3][18:0], 5'd0} + {{3{partial[2][20]}}, partial[2]};
+            partial_low <= {partial[1][20:0], 5'd0} + {{5{partial[0][20]}}, partial[0]};
+        end
+    end
+
+    assign correction_product = {partial_high, 10'd0} + {{8{partial_low[25]}}, partial_low};
+
+    always_ff @(posedge clk) begin
+        if (stage[7]) begin
             correction <= correction_product[33:16];
             correction_round <= correction_product[15];
         end
     end
 
-    assign interval_lower = {2'b00, write_clocks[24:16]} + {2'b00, correction[8:0]}
-                            + {10'd0, fraction_carry} + {10'd0, correction_round};
-    assign interval_upper = {4'd0, write_clocks[31:25]} + {{2{correction[17]}}, correction[17:9]}
-                            + {9'd0, interval_lower_held[10:9]};
-
-    always_ff @(posedge clk) begin
-        if (stage[7])
-            interval_lower_held <= interval_lower;
-    end
+    assign interval_sum = {4'd0, write_clocks[31:16]} + {{2{correction[17]}}, correction}
+                          + {19'd0, fraction_carry} + {19'd0, correction_round};
 
     always_ff @(posedge clk) begin
         if (stage[8]) begin
-            if (interval_upper[10])
+            if (interval_sum[19])
                 interval <= 16'd1;
-            else if (interval_upper[9:7] != 3'd0)
+            else if (interval_sum[18:16] != 3'd0)
                 interval <= 16'hFFFF;
-            else if ({interval_upper[6:0], interval_lower_held[8:0]} == 16'd0)
+            else if (interval_sum[15:0] == 16'd0)
                 interval <= 16'd1;
             else
-                interval <= {interval_upper[6:0], interval_lower_held[8:0]};
+                interval <= interval_sum[15:0];
         end
     end
 
