@@ -387,8 +387,8 @@ Resets and bring-up
 Each domain has its own active-low reset pin. Hold a reset low for at least two cycles of its clock and
 keep that clock running, because the SRAM enables and the core reset are taken on its edges. The ports of
 a domain stop accepting transfers from the first instant of its reset, and the other domain keeps running.
-On release the domain leaves reset on the third clock edge after the pin rises and its ports two edges
-later. In test mode (``test_mode`` high) the reset synchronizers are bypassed, so the tester owns reset.
+The interface specification's Resets gives the edge at which a domain and its ports leave reset. In test
+mode (``test_mode`` high) the reset synchronizers are bypassed, so the tester owns reset.
 
 After power-up, bring the block up as follows:
 
@@ -415,7 +415,7 @@ write-phase loop reports lock (``WRITE_STATUS.locked``).
 
 After a sample-domain reset the first result word is the sample-reset notice. Resend the packet that was
 in progress and set ``CTRL.RUN`` again. After a write-domain reset the result port carries the write-reset
-notice, and you rewrite ``WGEN_CTRL`` and any template that was being written. The SRAM contents survive
+notice, and you rewrite ``WGEN_CTRL``. The SRAM contents survive
 both resets.
 
 Scan test
@@ -460,7 +460,7 @@ and read every bit back. It enters and runs shift mode as follows, and the teste
    own falling edges before it takes ``scan_clk``. The functional clocks may then stop.
 3. Release both resets, raise ``scan_en`` and wait two ``scan_clk`` cycles.
 4. Drive each scan input and read each scan output at the falling edge of ``scan_clk``. The flops shift on
-   the rising edge, and a full load of the longest chain takes 1,164 cycles.
+   the rising edge, and a full load takes one cycle for each flop of the longest chain in the table above.
 
 While ``test_mode`` is high, every clock gate is open during the shift and every SRAM's memory enable is
 held low. Only ``func`` and ``shift`` are constrained, so capture cycles with ``scan_en`` low in test mode

@@ -116,8 +116,10 @@ Resets
 Each domain has its own active-low reset pin (``rst_sample_n``, ``rst_write_n``), which must be held low
 for at least two cycles of that domain's clock. A reset of one domain alone leaves the other domain
 running. While a domain is in reset no port of that domain accepts a transfer: ``cmd_ready`` is low, samples
-are dropped, and ``wr_gate`` is low. These port flops clear from the first instant of the reset, and they are
-the last to be released, two cycles after the rest of the domain. The other domain sees the reset through a
+are dropped, and ``wr_gate`` is low. These port flops clear from the first instant of the reset. With ``e``
+the first clock edge after the pin rises, the rest of the domain is first active at edge ``e + 3`` and the
+port flops at edge ``e + 5``. ``cmd_ready`` is first high, and the sample-reset notice is first on the
+result port, in the cycle that starts at edge ``e + 5``. The other domain sees the reset through a
 synchronizer and returns its side of every crossing to idle.
 
 After a reset of the sample domain the first word on the result port is the sample-reset notice (tag 3),

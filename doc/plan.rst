@@ -318,7 +318,7 @@ gain near 1 the residual settles two revolutions after the first map. A wedge th
 free lane pair, no sync mark) is stored with its valid bit clear and counts as a zero residual.
 
 The table phase keeps a fraction, and the sine is interpolated with the stored cosine
-(sin(a+d) = sin a + d cos a), so wedge counts that do not divide 256 are exact to the table's precision.
+(sin(a+d) = sin a + d cos a), so wedge counts that do not divide 256 need no table of their own.
 
 Write timing
 ~~~~~~~~~~~~
@@ -723,8 +723,10 @@ drove 3.4 mm of wire, and the flops on the muxes' scan side saw 204 ps of slew a
 signoff-1, against 150 ps. With them the slew at those flops is 80 ps at the slow corner on the
 placement estimate.
 
-The trunk nets, from ``clk_s`` to the last tap, carry the ``clock_trunk`` rule (twice the default width
-and spacing). The detailed router of the installed OpenROAD draws every net with a rule at the default
+The trunk nets carry the ``clock_trunk`` rule (twice the default width and spacing). On the sample clock
+they run from ``clk_s`` to the last tap. On the write clock they are the nets of one load each from
+``clk_w`` through the delay buffers and the tree builder's root buffer, up to the tree's first branch, and
+the rule is given to them once the tree is built. The trunk check judges each net at its own clock's rate. The detailed router of the installed OpenROAD draws every net with a rule at the default
 width within three tracks of each cell pin's access points, on the pin's layer and the one above it. That
 is why six Metal2 pieces of 1.9 to 2.7 um at the trunk buffers' pins were at default width in signoff-1.
 The tapering is fixed when the router is compiled in this release. It can be turned off per net in later

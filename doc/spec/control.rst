@@ -148,7 +148,8 @@ Order of work
 Packets are carried out one after another. The decoder starts a packet only when every request of the
 packet before has been taken by its owner and every read-back or error word of it has been sent on the
 result port. Inside a packet the entries go in index order, and each request is taken before the next one
-is issued.
+is issued. When a ``REG`` write packet waits in the input buffer behind a read, its first ``reg_wr`` comes
+two cycles after the cycle in which the read's last word is on the result port.
 
 A ``TPL`` or ``WREG`` entry counts as taken once the configuration crossing is idle again, after the
 write side has acknowledged the word. Each word takes about 15 sample cycles to cross at the nominal
@@ -222,16 +223,16 @@ Resets
 While the sample domain is in reset ``cmd_ready`` is low, from the first instant of the reset, because
 its flop is cleared by the port reset. The reset clears the decoder, its input buffer, the read-back words
 that were waiting and every register of this section, so ``run`` falls. A packet in progress when the reset
-began can be partly carried out. ``cmd_ready`` rises two cycles after the sample domain leaves reset, the
-decoder drops words until one marked by ``cmd_first``, and the first word on the result port is the
-sample-reset notice (tag 3), sent by ``result_out``. Resend the packet that the reset cut off.
+began can be partly carried out. Once ``cmd_ready`` rises (see the interface's Resets section), the decoder
+drops words until one marked by ``cmd_first``, and the first word on the result port is the sample-reset
+notice (tag 3), sent by ``result_out``. Resend the packet that the reset cut off.
 
 A reset of the write domain alone clears ``WGEN_CTRL`` and the write side of the crossing, and
 ``result_out`` sends the write-reset notice (tag 4). ``cmd_decode`` keeps running, and a ``TPL`` or
 ``WREG`` packet waits, holding ``cmd_ready`` low once its words fill the input buffer, until the write
 domain is out of reset and the crossing is idle again. The sample domain learns of the reset two to three
-cycles late, so a word that entered the crossing in those cycles can be lost. After the write-reset notice,
-rewrite ``WGEN_CTRL`` and any template that was being written.
+cycles late. A word that entered the crossing in those cycles is sent again after the reset, so it can
+arrive twice. After the write-reset notice, rewrite ``WGEN_CTRL``.
 
 Registers
 ~~~~~~~~~

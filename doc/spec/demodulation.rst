@@ -255,7 +255,9 @@ and ``timing_valid``, and the other bits are set by their events.
      - a field of reader 1 was weak
    * - 7
      - ``TIMING_SPLIT``
-     - ``|fine| > TIMING_TOL``, the burst and the mark disagree
+     - ``|fine| > TIMING_TOL``, the burst and the mark disagree. It is judged whenever the timing burst was
+       demodulated and ``SYNC_ONLY`` is clear, including a missed mark (``se = 0``) and a burst with
+       neither reader usable
 
 Configuration rules
 ~~~~~~~~~~~~~~~~~~~
@@ -272,7 +274,9 @@ Registers
 ~~~~~~~~~
 
 Registers are written at the end of the ``reg_wr`` cycle, and ``reg_rdata`` carries the read value in the
-cycle after ``reg_rd``. Unused bits and addresses 0x26 and 0x27 read as zero.
+cycle after ``reg_rd``. Unused bits and addresses 0x26 and 0x27 read as zero. Change 0x20 to 0x23 between
+fields or while ``run`` is 0. A burst field in flight can take the old or the new value of each register
+field.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +346,8 @@ cycle after ``reg_rd``. Unused bits and addresses 0x26 and 0x27 read as zero.
      - 15:0, 31:16
      - ``Z0``, ``Z1``
      - 0
-     - Read only. Angles of readers 0 and 1 for the last field B, including ``zi``
+     - Read only. Angles of readers 0 and 1 for the last field B, including ``zi`` and including a field B
+       that ends after ``run`` falls
    * - 0x25
      - ``DEMOD_STATUS``
      - 7:0
@@ -354,7 +359,8 @@ cycle after ``reg_rd``. Unused bits and addresses 0x26 and 0x27 read as zero.
      - 12:8, 20:16
      - ``EXP_R0``, ``EXP_R1``
      - 0
-     - Read only. ``e`` of the last field B result of each reader
+     - Read only. ``e`` of the last field B result of each reader, including a field B that ends after
+       ``run`` falls
 
 To calibrate the readers' offsets, set ``COMBINE`` to one reader at a time and average ``pos_raw``, or
 read ``READER_ANGLES`` and divide by ``2^PITCH_SHIFT``.

@@ -179,8 +179,8 @@ is taken in a cycle in which ``rb_valid`` and ``rb_ready`` are both high. ``rb_r
 ``pos_valid`` in the same cycle.
 
 The sample-reset notice is queued from the first instant of a reset of the sample domain, and ``rb_ready``
-stays low until it has been sent. It is therefore the first word after the reset, on the port in the
-second cycle out of reset, and tells the processor to send again what the reset cut off.
+stays low until it has been sent. It is therefore the first word after the reset, in the cycle that the
+interface's Resets section gives, and tells the processor to send again what the reset cut off.
 The write-reset notice is queued when ``write_in_reset_s`` is high in a cycle after one in which it was
 low. After a reset of the sample domain its previous value counts as low, so a write domain that is still
 in reset then gives a notice as well. A notice that is queued again before it has been sent gives one
@@ -236,7 +236,7 @@ buffer ``b``. A set is 32 signed 16-bit coefficients, ordered ``j = 4 (k - 1) + 
 25736 is pi/4 in Q0.15, since one table step of 2 pi / 256 rad is 2**11 units of ``frac``. The table
 holds one period, ``SINE[i] = {round(32767 sin(2 pi i / 256)), round(32767 cos(2 pi i / 256))}``,
 written by the processor. The first-order interpolation keeps wedge counts that do not divide 256 within
-3e-4 of full scale.
+3.4e-4 of full scale (11 units of 32,767).
 
 **DFT.** Each revolution the identifier reads MEAS entry ``w`` for ``w = 0 .. N-1``. An axis with its valid
 bit clear counts as a zero residual. For each harmonic and term ``j``:
@@ -247,8 +247,9 @@ bit clear counts as a zero residual. For each harmonic and term ``j``:
    acc[j] = acc[j] + (p >>> 15) + p[14]       # rounded, 25-bit accumulator, starts at zero
 
 **Update.** ``DFT_SCALE`` holds a mantissa ``M`` (Q2.14) and a shift ``SH``, so the gain ``g`` gives
-``M = g * 2**(SH + 15) / N``. For ``N = 32``, ``SH = 4`` and ``g = 1``, ``M = 16384`` (the reset value).
-Choose ``SH`` so that ``|acc| >> SH`` stays below ``2**15`` (``SH = log2(N) - 1`` for a full-scale residual).
+``M = g * 2**(SH + 15) / N``. ``M`` is unsigned, 0 to 65535. For ``N = 32``, ``SH = 4`` and ``g = 1``,
+``M = 16384`` (the reset value). Choose ``SH`` so that ``|acc| >> SH`` stays below ``2**15``
+(``SH = log2(N) - 1`` for a full-scale residual).
 
 .. code-block:: text
 
@@ -333,7 +334,9 @@ In the third cycle after the ``wedge_tick`` that brings an entry into force, ``f
    f = freq[w] + adjust           # adjust from the write-phase loop, sampled in the cycle after the tick
    freq_word = 0 if f < 0, FREQ_MAX if f > FREQ_MAX, else f
 
-and ``freq_load`` is high for that one cycle. A wedge without an entry gives no ``freq_load``.
+and ``freq_load`` is high for that one cycle. A wedge without an entry gives no ``freq_load``. An entry
+leaves force when ``seq_running`` falls, so no ``freq_load`` follows if it falls before the third cycle
+after the tick.
 
 Memory access order
 ~~~~~~~~~~~~~~~~~~~
@@ -347,8 +350,10 @@ Memory access order
    * - TM, RM
      - Per-wedge read, builder write, command access
      - A command waits (``cmd_mem_gnt`` later). A command write to the buffer being built waits until the
-       build ends, so the command's data is what remains. A command write to a buffer marks it as not
-       built, so no identification uses a revolution measured with it.
+       build ends, so the command's data is what remains. A buffer is being built from the start of its
+       build to its end. A command write to it before the build starts, during the DFT and update, is
+       overwritten by the build. A command write to a buffer marks it as not built, so no identification
+       uses a revolution measured with it.
    * - MEAS
      - Identifier read, result write, command read
      - A result write delayed by the identifier goes in the next cycle. The identifier reads entry ``w``
@@ -372,9 +377,8 @@ Write-phase loop
 ``write_phase`` sends one descriptor per wedge to ``xfer_send`` and measures where the event point of each
 lands. A descriptor is taken in a cycle in which ``desc_valid`` and ``desc_ready`` are both high.
 ``wedge_gen`` pulses ``gate_event_s`` once for the event point of every descriptor, whether or not the
-descriptor enables the gate, and the pulse arrives 2 to 3 sample cycles after the event point.
-
-For an event that arrives in cycle ``X``:
+descriptor enables the gate. ``gate_event_s`` is high in cycle ``X``, which starts one to two sample cycles
+after the event point. For that event:
 
 * ``c`` is the number of cycles since the latest ``wedge_tick``, zero in the cycle of the tick.
 * ``P`` is the number of cycles between the last two ticks, counting a tick in cycle ``X``. It is zero
@@ -419,7 +423,9 @@ Sequence
 
 The loop is idle after a reset. In every cycle in which ``WRITE_CTRL.enable`` or ``seq_running`` is low, or
 ``write_in_reset_s`` is high, it is held idle: its lock, lock count, integral, ``adjust`` and fraction are
-cleared, a measurement in progress is abandoned, and a descriptor that has not been taken is withdrawn.
+cleared, a measurement in progress is abandoned, and a descriptor that has not been taken is withdrawn. The
+loop's registers clear at the end of each such cycle, so an ``adjust`` sampled in the first one is still the
+old value.
 
 #. From idle, the first descriptor is offered in the cycle after a ``wedge_tick`` that finds the loop free
    to run. Its interval is ``WRITE_CLOCKS[31:16]`` (at least 1), its gate is disabled, and the fraction
@@ -432,7 +438,8 @@ cleared, a measurement in progress is abandoned, and a descriptor that has not b
 If a third ``wedge_tick`` comes while a descriptor is offered or its event awaited, and no event arrives in
 that cycle, the loop is cleared as above and starts again at a later ``wedge_tick``. A reset of the sample
 domain clears the loop with every register. A reset of the write domain raises ``write_in_reset_s``, which
-holds the loop idle until the write domain is out of reset. Register changes apply from the next step.
+holds the loop idle until the write domain is out of reset. A register written during a step can apply in
+that step or from the next one, each field on its own.
 
 Descriptor fields: ``desc_data[47]`` gate enable, ``[46:43]`` ``WRITE_CTRL.template``, ``[42:35]``
 ``WRITE_CTRL.length``, ``[34:16]`` zero, ``[15:0]`` interval.
@@ -528,7 +535,8 @@ All registers reset to the values shown. Unlisted bits read as zero.
      - WRITE_STATUS
      - [0] locked, [1] waiting for an event, [31:8] ``e`` of the latest measured event
      - 0
-     - Read only
+     - Read only. ``e`` changes at the end of cycle ``X + 4``, six cycles before the descriptor, and [1] is
+       set from the cycle after the descriptor is taken
 
 Resets
 ~~~~~~

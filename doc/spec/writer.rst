@@ -50,11 +50,12 @@ Three cases fall outside normal running:
 
 * A descriptor that arrives after its event point has passed gets its event point at the next clock edge.
 * A descriptor that arrives while another is still held replaces it, and the interval still counts from the
-  previous event point.
+  previous event point. Until the first event point after a reset, a replacing descriptor counts from the
+  arrival of the first.
 * The count of clocks since the last event point stops at 65,535.
 
 At every event point ``gate_event`` toggles, whether or not the gate opens. The top turns each change into
-a one-cycle ``gate_event_s`` pulse in the sample domain, two to three sample cycles after the event point.
+a one-cycle ``gate_event_s`` pulse in the sample domain, timed as the Runout loop's Write-phase loop states.
 
 Write gate and pattern
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -163,7 +163,8 @@ The flow stages run from the repository root and write to `build/kamacite_ssw/`:
     make floorplan      # outline, macros, pins, scan flops and chains, 2_floorplan.odb
     make pdn            # power grid, 3_pdn.odb
     make place          # placement and timing repair, 4_place.odb
-    make cts            # scripted sample-clock trunk, scan_clk buffers, clock trees, balancing, repair, 5_cts.odb
+    make cts            # scripted sample-clock trunk, scan_clk buffers, clock trees, write trunk rule,
+                        # balancing, repair, 5_cts.odb
                         # then shift-mode hold repair, 5_shift.odb
     make global-route   # global route, repair with incremental routing, 6_grt.odb
     make route          # detailed route, antenna repair, extraction and reports in both modes, 7_route.odb
@@ -198,7 +199,7 @@ The project's own checks cover what `signoff` does not:
     make report-clock-arrivals  # a report, no check: sample-clock arrivals by sink and by tree stage,
                             # without derates, to trace where the skew comes from (OUT names its folder)
     make check-power-grid   # IR at 1.25 times peak, EM of every grid segment and via, five taps a rail
-    make check-clock-trunk-current  # each piece of the sample-clock trunk, its rule, width and current
+    make check-clock-trunk-current  # each piece of both clock trunks, its rule, width and current at its clock's rate
     make test-power-grid    # the two grid scripts on small good and bad cases in tests/cases
     make test-wire-turns    # the repair stage's wire rewrite on a good case and on a broken encoder, which must stop
     make test-trunk-widen   # the trunk widening on pieces that fit centred, fit shifted, or have no room and must stop
