@@ -81,7 +81,7 @@
       "+test=bist",
       "+test=test_mode",
       "+test=sync_edge",
-      "+test=write_restart",
+      "+test=write_restart,write_low",
       "+test=scan_clock"
     ]
   },

@@ -64,17 +64,33 @@ module kamacite_ssw_tb;
   // window on the same pair can start five words after the previous one ends
   localparam int PAIR_FREE_WORDS = 5;
 
-  // Write clock at 125 MHz from a 7.518 ns sample clock
-  localparam longint FREQ_NOM = 64'd4036195516;
-  localparam longint FREQ_MAX = 64'd4076965168;
   localparam int TEMPLATE_NUMBER = 1;
   localparam int TEMPLATE_LENGTH = 15;
   localparam int RUN_WEDGES_MAX = 300;
 
-  // Lock tolerance in 1/256 cycle, and the gate check's tolerance with the 3 cycles of synchronizer and
-  // arrival resolution added
+  // Write clock at 125 MHz from a 7.518 ns sample clock, unless a test sets its own
+  localparam real WRITE_NS = 8.0;
+  localparam longint FREQ_NOM = 64'd4036195516;
+  localparam longint FREQ_MAX = 64'd4076965168;
+  real write_nominal_ns = WRITE_NS;
+  longint freq_nom = FREQ_NOM;
+  longint freq_max = FREQ_MAX;
+
+  // Write-phase loop settings, tolerances in 1/256 cycle
   localparam int LOCK_TOL = 768;
-  localparam real GATE_TOLERANCE = real'(LOCK_TOL) / 256.0 + 3.0;
+  localparam int STEP_TOL = 512;
+  int lock_tol = LOCK_TOL;
+  int step_tol = STEP_TOL;
+  logic [31:0] write_gains = 32'h0;
+
+  // Gate check's tolerance, with the 3 cycles of synchronizer and arrival resolution added
+  function automatic real gate_tolerance();
+    return real'(lock_tol) / 256.0 + 3.0;
+  endfunction
+
+  function automatic bit gains_on();
+    return write_gains[4] || write_gains[12];
+  endfunction
 
   // Sync window half width in bus words, and timing from the sync mark alone
   int sync_window = 8;
@@ -114,6 +130,7 @@ module kamacite_ssw_tb;
 
   // Run control
   string test_name;
+  string test_now;
   real period_ns = 7.518;
   int errors = 0;
   int checks = 0;
@@ -138,8 +155,9 @@ module kamacite_ssw_tb;
       fail(message);
   endfunction
 
-  // Sample clock
+  // Sample clock, and its cycle at the start of the current test
   longint cycle = 0;
+  longint test_start = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -154,12 +172,14 @@ module kamacite_ssw_tb;
   // Synthesizer model
   // Each edge is placed on an absolute time, so that the rounding of every half period to 1 ps does not
   // accumulate into a drift that the write-phase loop would have to chase.
-  real write_period = 8.0;
+  real write_period = WRITE_NS;
   real write_edge = 1.234;
   bit synth_follow = 1;
   longint freq_loads = 0;
 
+  // Take the first edge from +write_phase_ns, which moves the write clock against the sample clock
   initial begin
+    void'($value$plusargs("write_phase_ns=%f", write_edge));
     forever begin
       #(write_edge - $realtime);
       clk_write = ~clk_write;
@@ -564,14 +584,14 @@ module kamacite_ssw_tb;
     tm_values = new[count];
     rm_values = new[count];
     foreach (tm_values[i]) begin
-      tm_values[i] = FREQ_NOM;
+      tm_values[i] = freq_nom;
       rm_values[i] = 0;
     end
     for (int buffer = 0; buffer < 2; buffer++) begin
       write_memory(TARGET_TM, buffer, 0, tm_values);
       write_memory(TARGET_RM, buffer, 0, rm_values);
       for (int w = 0; w < count; w++)
-        model.command_write(1'(buffer), w, 1, FREQ_NOM, 1, 0);
+        model.command_write(1'(buffer), w, 1, freq_nom, 1, 0);
     end
   endtask
 
@@ -685,28 +705,28 @@ module kamacite_ssw_tb;
     step = ((longint'(1) << 32) + wedge_count / 2) / wedge_count;
     shift = $clog2(wedge_count) - 1;
     mantissa = ((longint'(1) << (shift + 15)) + wedge_count / 2) / wedge_count;
-    model = new(wedge_count, step, mantissa, shift, FREQ_NOM);
+    model = new(wedge_count, step, mantissa, shift, freq_nom);
     wedges = wedge_count;
     write_reg(REG_PHASE_STEP, 32'(step));
     write_reg(REG_DFT_SCALE, (32'(shift) << 16) | 32'(mantissa));
-    write_reg(REG_FREQ_NOM, 32'(FREQ_NOM));
+    write_reg(REG_FREQ_NOM, 32'(freq_nom));
     write_reg(REG_FREQ_SLOPE, 32'h0);
-    write_reg(REG_FREQ_MAX, 32'(FREQ_MAX));
+    write_reg(REG_FREQ_MAX, 32'(freq_max));
     write_reg(REG_IDENT_CTRL, (32'(wedge_count - 1) << 16) | 32'h2);
     model.restart();
     write_reg(REG_IDENT_CTRL, (32'(wedge_count - 1) << 16) | 32'h1);
 
     // Write-phase loop
     gate_delay_cycles = gate_delay;
-    write_reg(REG_WRITE_CLOCKS, 32'(longint'(65536.0 * layout.wedge_words * period_ns / 8.0 + 0.5)));
+    write_reg(REG_WRITE_CLOCKS, 32'(longint'(65536.0 * layout.wedge_words * period_ns / write_nominal_ns + 0.5)));
     write_reg(REG_GATE_DELAY, 32'(gate_delay));
-    write_reg(REG_WRITE_GAINS, 32'h0);
+    write_reg(REG_WRITE_GAINS, write_gains);
 
-    // With the gains off only a step moves the phase, and a step overshoots by the ratio of the clocks, so a
-    // large first error can leave the phase outside the lock band for good. Step above two cycles and lock
-    // within three, so that every error left without a step counts towards lock.
-    write_reg(REG_LOCK_CTRL, (32'd8 << 16) | 32'(LOCK_TOL));
-    write_reg(REG_STEP_TOL, 32'd512);
+    // With the gains off only a step moves the phase, and an error above LOCK_TOL but within STEP_TOL would
+    // stay for good. The measured error swings over about 1.1 cycles around a step's target (the arrival's
+    // one-cycle resolution and the fraction carry), so step above two cycles and lock within three.
+    write_reg(REG_LOCK_CTRL, (32'd8 << 16) | 32'(lock_tol));
+    write_reg(REG_STEP_TOL, 32'(step_tol));
     foreach (gate_patterns[n])
       gate_patterns[n] = gate_pattern(TEMPLATE_NUMBER, TEMPLATE_LENGTH);
     write_reg(REG_WRITE_CTRL, {16'h0, 8'(TEMPLATE_LENGTH), 4'(TEMPLATE_NUMBER), 3'd0, write_enable});
@@ -854,6 +874,8 @@ module kamacite_ssw_tb;
   bit measured_valid = 0;
   longint freq_words [$];
   longint write_offset [longint];
+  longint wedge_adjust [longint];
+  bit wedge_clamped [longint];
   int wedge_mismatches = 0;
 
   always @(posedge clk_sample) begin
@@ -947,13 +969,18 @@ module kamacite_ssw_tb;
 
     // frequency word of the wedge
     if (have_entry) begin
-      freq_expected = clamp_freq(tm_entry, 0, FREQ_MAX) + (broken("freq") ? 1 : 0);
+      freq_expected = clamp_freq(tm_entry, 0, freq_max) + (broken("freq") ? 1 : 0);
       if (freq_words.size() == 0) begin
         fail($sformatf("wedge %0d has no freq_load", printed));
         ok = 0;
       end else begin
         got = freq_words.pop_front();
-        if (got != freq_expected) begin
+
+        // With a gain on, the word carries the loop's adjust, which the run checks against WRITE_STATUS
+        if (gains_on()) begin
+          wedge_adjust[printed] = got - (tm_entry & 'hFFFFFFFF);
+          wedge_clamped[printed] = got == freq_max;
+        end else if (got != freq_expected) begin
           fail($sformatf("wedge %0d freq_word %08h, model %08h", printed, got, freq_expected));
           ok = 0;
         end
@@ -1016,6 +1043,7 @@ module kamacite_ssw_tb;
   real gate_quiet_until = 0.0;
   int gate_early = 0;
   int gate_rise_count = 0;
+  int gate_wedge_rises [longint];
 
   always @(posedge wr_gate) begin
     rise_t rise;
@@ -1056,9 +1084,10 @@ module kamacite_ssw_tb;
       end
     end
     gate_checked++;
+    gate_wedge_rises[best_wedge]++;
     if ((best < 0 ? -best : best) > gate_worst)
       gate_worst = best < 0 ? -best : best;
-    if (best > GATE_TOLERANCE || best < -GATE_TOLERANCE)
+    if (best > gate_tolerance() || best < -gate_tolerance())
       fail($sformatf("wr_gate of wedge %0d rose %0.2f sample periods from its printed mark", best_wedge, best));
   endfunction
 
@@ -1142,7 +1171,7 @@ module kamacite_ssw_tb;
     #1;
     #(watchdog_ns);
     if (!finished) begin
-      $display("BENCH FAIL watchdog expired in %s after %0.0f ns", test_name, watchdog_ns);
+      $display("BENCH FAIL watchdog expired in %s after %0.0f ns", test_now, watchdog_ns);
       $finish;
     end
   end
@@ -1289,7 +1318,7 @@ module kamacite_ssw_tb;
     eccentric.timing_cos[1] = 24;
     start_running(default_layout(), eccentric, 32, 700, 8);
     $display("[%0t] runout: closing the loop over eight revolutions of 32 wedges", $time);
-    while (revolution <= runout_last_rev && cycle < 300 * 1024) begin
+    while (revolution <= runout_last_rev && cycle < test_start + 300 * 1024) begin
       longint previous_revolution;
       previous_revolution = revolution;
       score_results(cycle + layout.wedge_words);
@@ -1341,7 +1370,7 @@ module kamacite_ssw_tb;
     eccentric.timing_cos[6] = 20;
     start_running(printed, eccentric, 40, 700, 8);
     $display("[%0t] wedges40: 40 wedges per revolution, table index with a fraction", $time);
-    while (revolution < 3 && cycle < 200 * 1024)
+    while (revolution < 3 && cycle < test_start + 200 * 1024)
       score_results(cycle + layout.wedge_words);
     score_results(cycle + 6 * layout.wedge_words);
     $display("[%0t] wedges40: identified set built into buffer %0d", $time, !model.in_force);
@@ -1381,7 +1410,7 @@ module kamacite_ssw_tb;
     check(!field_present[2], "the overrun layout gives field B a pair");
     $display("[%0t] overrun: field B at %0d overruns every wedge, three sync marks missing per revolution", $time,
              windows[2].start);
-    while (revolution < 3 && cycle < 200 * 1024)
+    while (revolution < 3 && cycle < test_start + 200 * 1024)
       score_results(cycle + layout.wedge_words);
     score_results(cycle + 6 * layout.wedge_words);
     check_built_map(!model.in_force, "map from invalid wedges");
@@ -1678,6 +1707,9 @@ module kamacite_ssw_tb;
     revolution = 0;
     measured_valid = 0;
     write_offset.delete();
+    wedge_adjust.delete();
+    wedge_clamped.delete();
+    gate_wedge_rises.delete();
   endtask
 
   task automatic run_reset_sample();
@@ -1749,7 +1781,7 @@ module kamacite_ssw_tb;
     check_memory(TARGET_SINE, 0, 0, 256, sine_values, "SINE after 40 sample resets");
     tm_values = new[32];
     foreach (tm_values[i])
-      tm_values[i] = FREQ_NOM;
+      tm_values[i] = freq_nom;
     check_memory(TARGET_TM, 0, 0, 32, tm_values, "TM A after the resets");
     check_memory(TARGET_TM, 1, 0, 32, tm_values, "TM B after the resets");
 
@@ -1886,7 +1918,7 @@ module kamacite_ssw_tb;
     longint sine_values [];
     int requested;
     load_sine_table();
-    model = new(32, 1 << 27, 16384, 4, FREQ_NOM);
+    model = new(32, 1 << 27, 16384, 4, freq_nom);
     load_flat_maps(32);
     load_template(TEMPLATE_NUMBER, 7);
 
@@ -2176,6 +2208,211 @@ module kamacite_ssw_tb;
     check(correct == presented, $sformatf("%0d of %0d wedges disagree with the model", presented - correct, presented));
   endtask
 
+  // Write loop at the low end of the write clock, with the loop's reset settings and both gains on. The plusargs
+  // +write_mhz, +lock_tol, +step_tol, +write_gains (hex) and +wedges run it at another clock and other settings.
+  localparam real WRITE_LOW_MHZ = 50.0;
+  localparam real WRITE_MAX_MHZ = 125.0;
+  localparam int WRITE_LOW_GATE_DELAY = 300;
+  localparam logic [31:0] WRITE_LOW_GAINS = 32'h0000161A;
+  localparam int WRITE_LOW_WEDGES = 48;
+
+  // Lock comes about 12 wedges after the start. The first event arrives about three wedges in, and its step
+  // reads the R of the first tick, which is zero, so the step is repeated at the next event. LOCK_WEDGES
+  // events within LOCK_TOL follow. The bound leaves room for the gains to settle.
+  localparam int WRITE_LOW_LOCK_LIMIT = 20;
+
+  logic [31:0] write_status [longint];
+
+  function automatic longint synth_word(real write_ns);
+    return longint'($floor(4294967296.0 * period_ns / write_ns + 0.5));
+  endfunction
+
+  // Read WRITE_STATUS 600 cycles after each printed mark, after the event of a locked loop has been
+  // measured and before the next frequency word is loaded
+  task automatic poll_write_status(longint last);
+    logic [31:0] value;
+    string state;
+    bit reported;
+    bit was_locked;
+    reported = 0;
+    was_locked = 0;
+    for (longint p = 0; p <= last; p++) begin
+      while (real'(cycle) < mark_time(p) + 600.0)
+        @(posedge clk_sample);
+      read_reg(REG_WRITE_STATUS, value);
+      write_status[p] = value;
+      state = value[0] ? "locked" : "not locked";
+      if (!reported || value[0] != was_locked)
+        $display("[%0t] write_low: wedge %0d, e %0d/256, %s", $time, p, signed_bits(longint'(value >> 8), 24), state);
+      reported |= value[0];
+      was_locked = value[0];
+    end
+  endtask
+
+  task automatic run_write_low();
+    logic [31:0] value;
+    real write_mhz;
+    real write_ns;
+    int run_wedges;
+    int kp;
+    int ki;
+    longint locked_wedge;
+    longint e_now;
+    longint e_before;
+    longint e_low;
+    longint e_high;
+    longint e_worst;
+    longint expected;
+    longint adjust_model;
+    bit adjust_known;
+    int early;
+    int missing;
+    int gateless;
+    int unlocked;
+    int losses;
+    int locked_reads;
+    int adjust_checked;
+    int adjust_bad;
+    int clamped;
+    int e_counts [longint];
+    string spread;
+
+    // Take the clock, settings and length from the plusargs, by default 50 MHz with the reset tolerances
+    write_mhz = WRITE_LOW_MHZ;
+    lock_tol = 512;
+    step_tol = 1024;
+    write_gains = WRITE_LOW_GAINS;
+    run_wedges = WRITE_LOW_WEDGES;
+    void'($value$plusargs("write_mhz=%f", write_mhz));
+    void'($value$plusargs("lock_tol=%d", lock_tol));
+    void'($value$plusargs("step_tol=%d", step_tol));
+    void'($value$plusargs("write_gains=%h", write_gains));
+    void'($value$plusargs("wedges=%d", run_wedges));
+    if (run_wedges > RUN_WEDGES_MAX) begin
+      fail($sformatf("%0d wedges asked, the bench keeps the samples of %0d", run_wedges, RUN_WEDGES_MAX));
+      run_wedges = RUN_WEDGES_MAX;
+    end
+    kp = write_gains[3:0];
+    ki = write_gains[11:8];
+
+    // Run the synthesizer from the nominal word, clamped at 125 MHz
+    write_ns = 1000.0 / write_mhz;
+    write_nominal_ns = write_ns;
+    write_period = write_ns;
+    freq_nom = synth_word(write_ns);
+    freq_max = synth_word(1000.0 / WRITE_MAX_MHZ);
+    start_running(default_layout(), empty_runout(), 32, WRITE_LOW_GATE_DELAY, 8);
+    read_reg(REG_WRITE_CLOCKS, value);
+    $display("[%0t] write_low: write clock %0.1f MHz (%0.3f ns), FREQ_NOM %0d, FREQ_MAX %0d, WRITE_CLOCKS %08h",
+             $time, write_mhz, write_ns, freq_nom, freq_max, value);
+    $display("[%0t] write_low: WRITE_GAINS %08h, LOCK_TOL %0d, STEP_TOL %0d, %0d wedges", $time, write_gains, lock_tol,
+             step_tol, run_wedges);
+
+    // Score the wedges and read WRITE_STATUS in each
+    fork
+      poll_write_status(run_wedges - 2);
+    join_none
+    score_results(stream_start + longint'(run_wedges) * layout.wedge_words);
+    wait fork;
+    finish_scoring();
+
+    // Check lock within the bound
+    locked_wedge = -1;
+    foreach (write_status[p])
+      if (locked_wedge < 0 && write_status[p][0])
+        locked_wedge = p;
+    check(locked_wedge >= 0 && locked_wedge <= WRITE_LOW_LOCK_LIMIT,
+          $sformatf("write loop at %0.1f MHz not locked by wedge %0d (%s)", write_mhz, WRITE_LOW_LOCK_LIMIT,
+                    locked_wedge < 0 ? "never locked" : $sformatf("locked in wedge %0d", locked_wedge)));
+
+    // Check for no gate before lock, then one in every wedge with the lock held
+    early = 0;
+    missing = 0;
+    gateless = 0;
+    unlocked = 0;
+    losses = 0;
+    e_low = 0;
+    e_high = 0;
+    locked_reads = 0;
+    foreach (gate_wedge_rises[p])
+      if (locked_wedge < 0 || p <= locked_wedge)
+        early += gate_wedge_rises[p];
+    for (longint p = locked_wedge + 1; locked_wedge >= 0 && p <= last_printed; p++) begin
+      if (write_status.exists(p)) begin
+        unlocked += !write_status[p][0];
+        losses += write_status.exists(p - 1) && write_status[p - 1][0] && !write_status[p][0];
+        e_now = signed_bits(longint'(write_status[p] >> 8), 24);
+        e_low = locked_reads == 0 || e_now < e_low ? e_now : e_low;
+        e_high = locked_reads == 0 || e_now > e_high ? e_now : e_high;
+        e_counts[e_now]++;
+        locked_reads++;
+      end
+      if (!gate_wedge_rises.exists(p) || gate_wedge_rises[p] != 1)
+        missing++;
+      if (!gate_wedge_rises.exists(p))
+        gateless++;
+    end
+    e_worst = -e_low > e_high ? -e_low : e_high;
+    check(early == 0, $sformatf("%0d wr_gate rises before the write loop locked", early));
+    check(unlocked == 0, $sformatf("WRITE_STATUS unlocked in %0d wedges after lock", unlocked));
+    check(missing == 0, $sformatf("%0d wedges after lock without exactly one wr_gate rise", missing));
+    check(gate_checked >= 20, $sformatf("only %0d wr_gate rises checked", gate_checked));
+
+    // Check that adjust moves by the gains from one locked wedge to the next, as the frequency words carry it.
+    // A word at FREQ_MAX hides adjust, so the expected value is carried across it and must reach the clamp.
+    adjust_checked = 0;
+    adjust_bad = 0;
+    adjust_known = 0;
+    adjust_model = 0;
+    clamped = 0;
+    foreach (wedge_clamped[p])
+      clamped += wedge_clamped[p];
+    for (longint p = locked_wedge + 1; locked_wedge >= 0 && p <= last_printed; p++) begin
+      if (!(write_status.exists(p - 1) && write_status.exists(p) && write_status[p - 1][0] && write_status[p][0]
+            && wedge_adjust.exists(p) && wedge_adjust.exists(p + 1))) begin
+        adjust_known = 0;
+        continue;
+      end
+      if (!wedge_clamped[p]) begin
+        adjust_model = wedge_adjust[p];
+        adjust_known = 1;
+      end
+      if (!adjust_known)
+        continue;
+      e_now = signed_bits(longint'(write_status[p] >> 8), 24);
+      e_before = signed_bits(longint'(write_status[p - 1] >> 8), 24);
+      expected = (write_gains[4] ? (e_now - e_before) <<< kp : 0) + (write_gains[12] ? e_now <<< ki : 0)
+                 + (broken("adjust") ? 64 : 0);
+      adjust_model += expected;
+      adjust_checked++;
+      if (wedge_clamped[p + 1] ? adjust_model < wedge_adjust[p + 1] : adjust_model != wedge_adjust[p + 1]) begin
+        adjust_bad++;
+        if (adjust_bad <= 4)
+          fail($sformatf("adjust %0d in wedge %0d, the gains give %0d from e %0d after %0d", wedge_adjust[p + 1], p + 1,
+                         adjust_model, e_now, e_before));
+      end
+    end
+    check(adjust_bad == 0, $sformatf("%0d of %0d adjust steps off the gains", adjust_bad, adjust_checked));
+    check(adjust_checked >= 20, $sformatf("only %0d adjust steps checked after lock", adjust_checked));
+    if (locked_wedge < 0)
+      $display("write_low: never locked in %0d wedges", write_status.num());
+    else
+      $display("write_low: locked in wedge %0d, e from %0d to %0d/256 after it, %0d adjust steps checked", locked_wedge,
+               e_low, e_high, adjust_checked);
+    $display("write_low: after lock %0d lock losses, %0d wedges without a gate, worst |e| %0.2f of %0.2f cycles",
+             losses, gateless, real'(e_worst) / 256.0, real'(lock_tol) / 256.0);
+    spread = "";
+    for (longint e = e_low; locked_reads > 0 && e <= e_high; e++)
+      if (e_counts.exists(e))
+        spread = {spread, $sformatf(" %0d (%0d)", e, e_counts[e])};
+    $display("write_low: e after lock in 1/256 cycle, with its count:%s", spread);
+    if (clamped > 0)
+      $display("write_low: %0d frequency words at FREQ_MAX", clamped);
+    $display("write_low: %0d wr_gate rises checked (worst %0.2f of %0.2f periods)", gate_checked, gate_worst,
+             gate_tolerance());
+    check(correct == presented, $sformatf("%0d of %0d wedges disagree with the model", presented - correct, presented));
+  endtask
+
   // Run scan_clk at the shift period
   localparam real SCAN_PERIOD = 40.0;
   bit scan_clock_on = 0;
@@ -2230,34 +2467,133 @@ module kamacite_ssw_tb;
     $display("[%0t] scan_clock: write domain runs on clk_write again", $time);
   endtask
 
+  // Return the bench to its state at time zero, so that the next test of a run starts as it would alone.
+  // scan_clk keeps running once a test has started it, and test_mode low keeps it from the design.
+  task automatic restore_bench();
+    // Release the ports and stop the traffic
+    stream_on = 0;
+    cmd_valid = 0;
+    cmd_first = 0;
+    test_mode = 0;
+    scan_en = 0;
+    bist_start = 0;
+    cmd_gap_percent = 0;
+    traffic_on = 0;
+    sending_write_data = 0;
+
+    // Restore the clocks and settings
+    write_nominal_ns = WRITE_NS;
+    write_period = WRITE_NS;
+    freq_nom = FREQ_NOM;
+    freq_max = FREQ_MAX;
+    lock_tol = LOCK_TOL;
+    step_tol = STEP_TOL;
+    write_gains = 32'h0;
+    sync_window = 8;
+    sync_only = 0;
+    own_windows = 0;
+    field_present = '{1, 1, 1};
+    early_close = 0;
+    templates_loaded = 0;
+    idle_nibble = 0;
+    invert_nibbles = 0;
+
+    // Clear the scoreboard and gate checks
+    clear_scoreboard();
+    presented = 0;
+    correct = 0;
+    worst_latency = 0;
+    worst_runout_pct = 0.0;
+    worst_residual_pct = 0.0;
+    wedge_mismatches = 0;
+    limited_marks = 0;
+    gate_checked = 0;
+    gate_worst = 0.0;
+    gate_quiet_until = 0.0;
+    gate_early = 0;
+    gate_rise_count = 0;
+    write_status.delete();
+
+    // Clear the nibble and reset checks
+    idle_check_on = 0;
+    idle_settle = 0;
+    nibble_errors = 0;
+    rows_read = '0;
+    allowed_nibbles = 16'h0001;
+    disallowed = 0;
+    taken_in_reset = 0;
+    worst_taken_in_reset = 0;
+
+    // Empty the result queues
+    wedge_results.delete();
+    readbacks.delete();
+    error_words.delete();
+    sample_notices = 0;
+    write_notices = 0;
+    dropped_before_reset = 0;
+    stale_words = 0;
+  endtask
+
   initial begin
+    string tests [$];
+    int first;
+    int checks_before;
+    int errors_before;
     $timeformat(-9, 0, " ns", 10);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+
+    // Split a list such as write_restart,write_low into tests that run in turn
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     if ($value$plusargs("break=%s", break_name))
       $display("[%0t] %s: expected value of the %s check corrupted on purpose", $time, test_name, break_name);
-    if (test_name == "runout" || test_name == "wedges40" || test_name == "overrun")
-      watchdog_ns = 3.0e6;
-    $display("[%0t] %s: sample period %0.3f ns", $time, test_name, period_ns);
-    reset_both();
+    foreach (tests[n])
+      if (tests[n] == "runout" || tests[n] == "wedges40" || tests[n] == "overrun")
+        watchdog_ns = 3.0e6;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
 
-    // Start each run in its own process and wait for it. Verilator inlines every task of a process into one
-    // C++ function, so the runs would otherwise make one function whose compile takes most of the build.
-    case (test_name)
-      "workload": fork run_workload(); join
-      "runout": fork run_runout(); join
-      "wedges40": fork run_wedges40(); join
-      "overrun": fork run_overrun(); join
-      "commands": fork run_commands(); join
-      "reset_sample": fork run_reset_sample(); join
-      "reset_write": fork run_reset_write(); join
-      "bist": fork run_bist(); join
-      "test_mode": fork run_test_mode(); join
-      "sync_edge": fork run_sync_edge(); join
-      "write_restart": fork run_write_restart(); join
-      "scan_clock": fork run_scan_clock(); join
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    foreach (tests[n]) begin
+      test_now = tests[n];
+      test_start = cycle;
+      checks_before = checks;
+      errors_before = errors;
+
+      // Stop what the previous test left running, and reset both domains again
+      if (n > 0) begin
+        disable fork;
+        restore_bench();
+      end
+      $display("[%0t] %s: sample period %0.3f ns", $time, test_now, period_ns);
+      reset_both();
+
+      // Start each test in its own process and wait for it. Verilator inlines every task of a process into
+      // one C++ function, so the tests would otherwise make one function whose compile takes most of the build.
+      case (test_now)
+        "workload": fork run_workload(); join
+        "runout": fork run_runout(); join
+        "wedges40": fork run_wedges40(); join
+        "overrun": fork run_overrun(); join
+        "commands": fork run_commands(); join
+        "reset_sample": fork run_reset_sample(); join
+        "reset_write": fork run_reset_write(); join
+        "bist": fork run_bist(); join
+        "test_mode": fork run_test_mode(); join
+        "sync_edge": fork run_sync_edge(); join
+        "write_restart": fork run_write_restart(); join
+        "scan_clock": fork run_scan_clock(); join
+        "write_low": fork run_write_low(); join
+        default: fail($sformatf("no test named %s", test_now));
+      endcase
+      if (tests.size() > 1)
+        $display("[%0t] %s: %0d checks, %0d mismatches", $time, test_now, checks - checks_before,
+                 errors - errors_before);
+    end
     finished = 1;
     repeat (4)
       @(posedge clk_sample);
