@@ -564,7 +564,19 @@ proc eco_round {round} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     resize_cap_violators $::env(ECO_SLEW_MARGIN)
     buffer_slew_violators
-    repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)
+    # Rebuffering builds each net's tree from its global route, and a net
+    # whose incremental route misses a pin stops the resizer with RSZ-0074
+    # (net32243 in the third round of signoff-20). That round's setup repair
+    # is then done again without buffering.
+    if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) \
+                    -max_utilization $::env(REPAIR_UTILIZATION)} message]} {
+        if {![string match *RSZ-0074* $message]} {
+            error $message
+        }
+        puts "eco: round $round, setup repair stopped with $message, repaired again without buffering"
+        repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) \
+            -max_utilization $::env(REPAIR_UTILIZATION)
+    }
     place_weak_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_MOVE_SLEW)
     # After setup repair: the driver's net keeps its extracted wire until the
     # block is routed again, so timed at once the buffer only adds its delay.
