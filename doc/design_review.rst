@@ -147,8 +147,8 @@ Second review
 Implementation faults
 ---------------------
 
-These faults were found in the runs of the routed block rather than by review. Each row names the run or
-the test that shows the fix.
+These faults were found in the runs of the block rather than by review. Each row names the run or the
+test that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +243,19 @@ the test that shows the fix.
        place of eight (commit ``0bc533c``), the grid that trial ``grid-23`` found within the target.
      - Trials ``grid-14`` to ``grid-24``; ``make check-power-grid`` on ``signoff-17`` (119.6%) and on the
        clean build ``signoff-18`` (87.3% / 94.2%, none over)
+   * - I11
+     - The write-phase loop applied its step, a count of sample cycles, as write clocks. A step then left
+       ``e (1 - T_write / T_sample)`` behind, which shrinks only while the write clock is above half the
+       sample clock, so below about 66 MHz the loop never locked and no gate opened.
+     - Serious
+     - The step is scaled by ``WRITE_CLOCKS / P``, the write clocks per sample cycle, which a division
+       after each wedge tick keeps ready.
+     - ``+test=write_restart,write_low`` (``write_low`` at 50 MHz); run ``sweep-1`` from 50 to 125 MHz
+   * - I12
+     - The write clock's nets from its root mux through the delay buffers to the tree's first branch had no
+       trunk rule, and the trunk-current check read only the sample trunk.
+     - Serious
+     - The tree stage gives those nets the ``clock_trunk`` rule, and the check walks both trunks, each at
+       its own clock's rate.
+     - ``make test-power-grid`` (a write trunk that passes, one without the rule and one over the limit);
+       ``make check-clock-trunk-current`` on ``signoff-20``

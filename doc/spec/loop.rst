@@ -447,8 +447,9 @@ Descriptor fields: ``desc_data[47]`` gate enable, ``[46:43]`` ``WRITE_CTRL.templ
 The testbench can check exactly the descriptor sequence and ``adjust`` from the arrival cycles of
 ``gate_event_s`` and ``wedge_tick`` (the model's ``WritePhase.step``). Against the printed pattern it can
 check only a tolerance: while locked, each ``wr_gate`` rise lies within ``LOCK_TOL / 256 + 3`` sample
-cycles of the printed sync mark plus ``GATE_DELAY - E - 2.5`` cycles less the wedge's write-start offset,
-where ``E`` is the expected sync position after ``wedge_tick``. The 3 cycles cover the 2 to 3 cycle
+cycles of the printed sync mark plus ``GATE_DELAY - E - 2.5`` cycles, less the wedge's write-start offset,
+plus the three write clocks from the event point to the rise, where ``E`` is the expected sync position
+after ``wedge_tick``. The 3 cycles cover the 2 to 3 cycle
 synchronizer and the one-cycle resolution of the arrival.
 
 Registers
