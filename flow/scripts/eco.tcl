@@ -528,6 +528,35 @@ proc nets_near_islands {islands reach} {
     return [dict keys $names]
 }
 
+# Run a resizer command, and once more on fresh global routes after RSZ-0074
+# The resizer builds a net's tree from its global route, and after a round
+# the incremental route can leave a net short of a pin, which stops the
+# command with RSZ-0074 (net32243 in the third round of signoff-20, net26433
+# in its fourth). Every net is then routed globally again, which keeps the
+# detailed wires, and the command runs again. A second RSZ-0074 runs the
+# fallback where one is given and stops the stage otherwise.
+proc resize_with_routes {round command {fallback {}}} {
+    upvar 1 congestion_report report
+    if {![catch {uplevel 1 $command} message]} {
+        return
+    }
+    if {![string match *RSZ-0074* $message]} {
+        error $message
+    }
+    puts "eco: round $round, [lindex $command 0] stopped with $message, global routes made again"
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    global_route -allow_congestion -congestion_report_file $report
+    global_route -start_incremental -congestion_report_file $report
+    if {![catch {uplevel 1 $command} message]} {
+        return
+    }
+    if {![string match *RSZ-0074* $message] || $fallback eq ""} {
+        error $message
+    }
+    puts "eco: round $round, [lindex $command 0] stopped again with $message, [lrange $fallback 0 2] instead"
+    uplevel 1 $fallback
+}
+
 # One round of repair and routing
 proc eco_round {round} {
     global out
@@ -561,28 +590,20 @@ proc eco_round {round} {
     # The cells that placement and the tree keep out stay out here too.
     set ::eco_dont_use [concat {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfbbp_1} $::env(ECO_DONT_USE)]
     set_dont_use [get_lib_cells $::eco_dont_use]
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    resize_with_routes $round [list repair_design -slew_margin $::env(ECO_SLEW_MARGIN) \
+        -cap_margin $::env(ECO_SLEW_MARGIN)]
     resize_cap_violators $::env(ECO_SLEW_MARGIN)
     buffer_slew_violators
-    # Rebuffering builds each net's tree from its global route, and a net
-    # whose incremental route misses a pin stops the resizer with RSZ-0074
-    # (net32243 in the third round of signoff-20). That round's setup repair
-    # is then done again without buffering.
-    if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) \
-                    -max_utilization $::env(REPAIR_UTILIZATION)} message]} {
-        if {![string match *RSZ-0074* $message]} {
-            error $message
-        }
-        puts "eco: round $round, setup repair stopped with $message, repaired again without buffering"
-        repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) \
-            -max_utilization $::env(REPAIR_UTILIZATION)
-    }
+    resize_with_routes $round [list repair_timing -setup -skip_buffer_removal \
+        -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)] \
+        [list repair_timing -setup -skip_buffer_removal -skip_buffering \
+        -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)]
     place_weak_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_MOVE_SLEW)
     # After setup repair: the driver's net keeps its extracted wire until the
     # block is routed again, so timed at once the buffer only adds its delay.
     buffer_slow_outputs $::env(ECO_SETUP_MARGIN) $::env(ECO_PATH_SLEW) $::env(ECO_PATH_BUFFER)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-        -max_utilization $::env(REPAIR_UTILIZATION)
+    resize_with_routes $round [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+        -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)]
 
     # Legalize new and resized cells only
     set held {}
