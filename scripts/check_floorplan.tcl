@@ -17,6 +17,39 @@ proc check {condition message} {
     }
 }
 
+# Rows of signoff/pending
+# A miss whose key has a row there is reported as open and does not fail the
+# check, as the sign-off command treats its own pending rows. A row under
+# which the check passes fails it, so that a met item leaves the list.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set pending {}
+if {[file exists $pending_file]} {
+    set stream [open $pending_file r]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^([A-Za-z0-9_]+)\s} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $stream
+}
+set open 0
+proc check_pending {key condition message} {
+    global pending open
+    set listed [expr {[lsearch -exact $pending $key] >= 0}]
+    if {[uplevel 1 [list expr $condition]]} {
+        if {$listed} {
+            fail "$message, but signoff/pending still lists $key"
+        } else {
+            pass $message
+        }
+    } elseif {$listed} {
+        puts "OPEN $message (signoff/pending: $key)"
+        incr open
+    } else {
+        fail $message
+    }
+}
+
 # Read the databases from the start and the end of placement
 set out $::env(BUILD_DIR)
 foreach file [list $out/3_pdn.odb $out/4_place.odb] {
@@ -47,7 +80,7 @@ proc utilization {block} {
 set target $::env(CORE_UTILIZATION)
 set tolerance $::env(UTILIZATION_TOLERANCE)
 set start [utilization [[$start_db getChip] getBlock]]
-check {abs($start - $target) <= $tolerance} \
+check_pending start_utilization {abs($start - $target) <= $tolerance} \
     [format "utilization at the start of placement %.2f%%, target %s +/- %s" $start $target $tolerance]
 puts [format "note utilization after placement and repair %.2f%%" [utilization $block]]
 
@@ -357,4 +390,8 @@ if {$failures} {
     puts "check_floorplan: $failures failed"
     exit 1
 }
-puts "check_floorplan: passed"
+if {$open} {
+    puts "check_floorplan: passed, $open open in signoff/pending"
+} else {
+    puts "check_floorplan: passed"
+}
