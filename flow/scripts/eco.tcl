@@ -528,33 +528,32 @@ proc nets_near_islands {islands reach} {
     return [dict keys $names]
 }
 
-# Run a resizer command, and once more on fresh global routes after RSZ-0074
-# The resizer builds a net's tree from its global route, and after a round
-# the incremental route can leave a net short of a pin, which stops the
-# command with RSZ-0074 (net32243 in the third round of signoff-20, net26433
-# in its fourth). Every net is then routed globally again, which keeps the
-# detailed wires, and the command runs again. A second RSZ-0074 runs the
-# fallback where one is given and stops the stage otherwise.
-proc resize_with_routes {round command {fallback {}}} {
-    upvar 1 congestion_report report
-    if {![catch {uplevel 1 $command} message]} {
-        return
+# Run a resizer command, keeping out each net that it cannot read
+# The resizer builds a net's tree from its global route and stops with
+# RSZ-0074 on a net whose route does not reach every pin (net32243 and
+# _019755_ in the third round of signoff-21, net26433 in the fourth of
+# signoff-20); routing every net globally again left such nets. Each named
+# net is set dont_touch, which keeps the resizer off it, and the command
+# runs again from the start.
+proc resize_with_routes {round command} {
+    for {set attempt 1} {$attempt <= 20} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {uplevel 1 $command} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {$message ne "RSZ-0074" || ![regexp {RSZ-0074\][^\n]* net '([^']+)'} $text -> name]} {
+            error $message
+        }
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            error "eco: round $round, RSZ-0074 on $name, which cannot be kept out"
+        }
+        $net setDoNotTouch 1
+        puts "eco: round $round, [lindex $command 0] stopped with RSZ-0074 on $name, which is now dont_touch"
     }
-    if {![string match *RSZ-0074* $message]} {
-        error $message
-    }
-    puts "eco: round $round, [lindex $command 0] stopped with $message, global routes made again"
-    global_route -end_incremental -allow_congestion -congestion_report_file $report
-    global_route -allow_congestion -congestion_report_file $report
-    global_route -start_incremental -congestion_report_file $report
-    if {![catch {uplevel 1 $command} message]} {
-        return
-    }
-    if {![string match *RSZ-0074* $message] || $fallback eq ""} {
-        error $message
-    }
-    puts "eco: round $round, [lindex $command 0] stopped again with $message, [lrange $fallback 0 2] instead"
-    uplevel 1 $fallback
+    error "eco: round $round, [lindex $command 0] stopped with RSZ-0074 on 20 nets"
 }
 
 # One round of repair and routing
@@ -595,8 +594,6 @@ proc eco_round {round} {
     resize_cap_violators $::env(ECO_SLEW_MARGIN)
     buffer_slew_violators
     resize_with_routes $round [list repair_timing -setup -skip_buffer_removal \
-        -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)] \
-        [list repair_timing -setup -skip_buffer_removal -skip_buffering \
         -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)]
     place_weak_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_MOVE_SLEW)
     # After setup repair: the driver's net keeps its extracted wire until the
