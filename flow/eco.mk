@@ -14,9 +14,8 @@ export ECO_MOVE_SLEW    = 0.4
 # and the delay cells, which it otherwise takes as the smallest buffers left
 export ECO_DONT_USE     = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # Rounds of repair, route and extraction
-# A third round takes what the second one's moves and resizes bring out, and
-# a fourth what a third round repaired without buffering leaves
-export ECO_ROUNDS       = 4
+# A third round takes what the second one's moves and resizes bring out
+export ECO_ROUNDS       = 3
 # An SRAM clock pin that arrives before every register gets its own buffer in this size
 export ECO_SRAM_CLOCK_BUFFER = sg13g2_buf_4
 # Wires within this reach (um) of a boxed-in island are routed again with it

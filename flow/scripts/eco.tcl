@@ -531,10 +531,10 @@ proc nets_near_islands {islands reach} {
 # Run a resizer command, keeping out each net that it cannot read
 # The resizer builds a net's tree from its global route and stops with
 # RSZ-0074 on a net whose route does not reach every pin (net32243 and
-# _019755_ in the third round of signoff-21, net26433 in the fourth of
-# signoff-20); routing every net globally again left such nets. Each named
-# net is set dont_touch, which keeps the resizer off it, and the command
-# runs again from the start.
+# _019755_ in the third round of signoff-21); routing every net globally
+# again left such nets. Each named net is set dont_touch, which keeps the
+# resizer off it, and the command runs again from the start. In a fourth
+# round repair_design met more than 20 such nets, so three rounds run.
 proc resize_with_routes {round command} {
     for {set attempt 1} {$attempt <= 20} {incr attempt} {
         utl::teeStringBegin
