@@ -258,4 +258,5 @@ test that shows the fix.
      - The tree stage gives those nets the ``clock_trunk`` rule, and the check walks both trunks, each at
        its own clock's rate.
      - ``make test-power-grid`` (a write trunk that passes, one without the rule and one over the limit);
-       ``make check-clock-trunk-current`` on ``signoff-20``
+       the check on ``signoff-21``'s route-stage database (run ``trunk-21``). Not yet run on a final
+       database

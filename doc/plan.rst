@@ -798,6 +798,11 @@ wire moves to its inputs, which the pin buffers drive. Three rounds run: on the 
 (run ``eco-9``) the first set down five first-level gates and resized three drivers, the second set down
 three gates, and the third changed nothing.
 
+The resizer builds a net's tree from its global route, and it stops with RSZ-0074 on a net whose route
+does not reach every pin. Each resizer command of a round therefore runs under a tee of the log, and a net
+that RSZ-0074 names is set ``dont_touch`` before the command runs again, up to 20 times. In ``signoff-21``
+the third round kept two nets out this way, and a fourth round met more than 20, so three rounds run.
+
 Routing again on a routed block needs the router to read the block's wires back, and this OpenROAD
 release's reader misreads two forms that its own writer leaves in the database: a turn into a point with
 a wire extension (DRT-1010, run ``eco-1``) and the layer after a via that goes back down, which it takes

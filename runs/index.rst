@@ -379,6 +379,33 @@ run that decided something follows the table.
      - not read
      - not run
      - not read
+   * - ``place-20``
+     - ``a4409fc`` (clean)
+     - Tree stage (stopped there)
+     - -0.331 / +1.186 (tree stage)
+     - -1.28
+     - +0.050 / +0.066
+     - not read
+     - not run
+     - not read
+   * - ``signoff-20``
+     - ``66e00b2`` (clean); repair stage again at ``ce14f95``
+     - Repair stage, stopped by RSZ-0074 in round 3, and again in round 4
+     - -4.377 after the route; -0.087 after round 3
+     - -23.85 after the route
+     - +0.116 (fast)
+     - 0 at the first route; 0 router violations
+     - not run
+     - not read
+   * - ``signoff-21``
+     - ``ce14f95`` (clean); repair stage again at ``161e84c``, ``c9dccbd`` and ``e2b3d44``
+     - Route stage, the same databases as ``signoff-20``; repair stage stopped by RSZ-0074 in round 4
+     - as ``signoff-20``
+     - as ``signoff-20``
+     - as ``signoff-20``
+     - 0 at the first route; 0 router violations
+     - not run
+     - not read
 
 Records
 -------
@@ -434,6 +461,10 @@ Records
   ``arrivals-16``, ``signoff-17``, ``release-6``, ``record-17``).
 * ``signoff_18.rst``: release 1.2 on the new grid, six fill pairs and four-column rail stacks, in one clean
   ``make signoff`` (runs ``signoff-18``, ``skew-18r``, ``skew-18``, ``pg-18``, ``own-18``, ``views-18``, ``signoff-19``, ``release-7``, ``record-18``).
+* ``signoff_21.rst``: the write-phase step in write clocks and the write trunk on the trunk rule, and the
+  repair stage against RSZ-0074; no build reached sign-off (runs ``place-20``, ``signoff-20``,
+  ``signoff-21``, ``grt-probe``, ``trunk-21``, ``ci-21``, ``ci-21b``; the bench's ``sweep-1`` is in the
+  verification document).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of

@@ -7,6 +7,12 @@ build of run `signoff-18` at commit `0bc533c`, in the IHP SG13G2 PDK, with a 133
 write clock of up to 125 MHz and twelve single-port SRAM macros. It was built from a clean checkout and an
 empty build folder in one `make signoff`; its release run ends in `SIGNOFF PASS`, and every own check passes on it (section "Release 1.2").
 
+The main branch has moved past release 1.2 and has no signed-off build (section "After release 1.2").
+Its write-phase loop converts each step into write clocks, so the loop locks at any write clock up to
+125 MHz (release 1.2's never locked below about 66 MHz), and its write clock's trunk carries the trunk rule
+(release 1.2's did not). Its layout run, `signoff-21`, stopped in the repair stage, and its RTL misses the
+53% starting utilization at the frozen outline; both stand in `signoff/pending`.
+
 ## Targets and results
 
 Every figure is of `signoff-18` unless another run is named (`runs/index.rst`, record "Release 1.2 on the
@@ -38,10 +44,35 @@ same build.
 | Clock slew | 150 ps | worst 72.7 ps (`clocks` passes) | `release-7` | met |
 | Static IR drop at 1.25 times peak | 2% per rail | 0.326% VDD, 0.352% VSS (`make check-power-grid`) | `signoff-18` | met |
 | Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 87.3% (VDD) and 94.2% (VSS) of it, none over; every other layer and via within 24.4% (`signoff-17`, on the earlier grid: 118.9% and 119.6%) | `signoff-18` | met |
-| Clock-trunk current | same limit | every piece on the trunk rule, five Metal2 pin-access pieces widened with their spacing kept; at most 17.4% of the limit (`make check-clock-trunk-current`) | `signoff-18` | met |
+| Clock trunks on the widened rule, current under the same limit | same limit | sample trunk: every piece on the trunk rule, five Metal2 pin-access pieces widened with their spacing kept, at most 17.4% of the limit (`make check-clock-trunk-current`); write trunk (`clk_w` and the eight delay buffers' nets): no trunk rule in release 1.2, and the check did not read it | `signoff-18` | not met (write trunk) |
 | CI time | 20 minutes | 11 min 43 s beside the own checks of a build (`ci-17`: 8 min 4 s) | `ci-18` | met |
 
 The project's own checks on the same build (`make signoff`): every own check passes, and `make signoff` ends with "signoff: verdict PASS, own checks passed, views built": the floorplan check and the SRAM-pin check (12 macros, 2,004 pins, 0 failures) pass; the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-tree, power-grid and clock-trunk checks pass; every view is built and read back within 4.8 ps of sign-off in both modes at every corner. The same scripts run by hand on the build beside it (runs `skew-18`, `pg-18`, `own-18`, `views-18`) gave the same figures. Run by hand on the same build (runs `skew-18`, `pg-18`, `own-18`): the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-tree, power-grid and clock-trunk checks pass. Every view was built from the same build and read back (run `views-18`): within 4.8 ps of sign-off in both modes at every corner.
+
+## After release 1.2
+
+These commits follow release 1.2 on the main branch. None has a complete build yet.
+
+- RTL (commits `a4409fc`, `66e00b2`): `write_phase` scales the step by `WRITE_CLOCKS / P`, which a divider
+  keeps ready after each wedge tick (record "The write-phase step in write clocks and the write trunk").
+  The bench's new `write_low` (the loop at 50 MHz) fails on release 1.2's loop and passes now, and run
+  `sweep-1` held lock at ten write clocks from 50 to 125 MHz. CI run `ci-21b` on commit `c9dccbd`: 11
+  passed (bench 17 of 17 items, coverage and mutants pass).
+- Flow (commit `a4409fc`): the tree stage gives the write clock's nets from `clk_w` to the tree's first
+  branch the `clock_trunk` rule, and the trunk-current check walks both trunks, each at its clock's rate.
+  On `signoff-21`'s route-stage database (run `trunk-21`) the write trunk is 9 nets of 71 pieces, at most
+  3.8% of the limit, with 11 Metal2 pin-access pieces still at default width, which the patch stage's trunk
+  widening takes up on a complete build; the sample trunk's 10 such pieces likewise. The full check on a
+  final database has not run.
+- Repair stage (commits `ce14f95` to `e2b3d44`): the resizer stops with RSZ-0074 on nets whose global
+  route does not reach every pin. A net that it names is now set `dont_touch` and the command runs again.
+- Not built through: `signoff-21` (a clean clone of `ce14f95`, the repair stage run again at `c9dccbd`)
+  reached the repair stage. After its route the block stood at -4.377 ns (TM bank-mux gates on long
+  routes) and after two repair rounds at -0.091 ns on 3 `sync_detect` endpoints; its third round kept two
+  nets out of the resizer and changed one cell, and its fourth stopped on more than 20 such nets. The
+  stage now runs three rounds again, which is not yet run to its end.
+- Starting utilization: the conversion grew synthesis to 61,158 logic cells, 54.58% at the frozen outline
+  against 53% +/- 1.0 (CI run `ci-21`). The floorplan check lists it as open from `signoff/pending`.
 
 ## Release 1.2
 
@@ -63,7 +94,8 @@ Every stage from the power grid on ran again on it.
 - Own checks: every own check passes in `make signoff` itself (the sample clock's skew 0.550 ns, Metal1
   electromigration at 94.2% of its limit at worst), which ends with "signoff: verdict PASS, own checks
   passed, views built". Every view was built and read back within 4.8 ps of sign-off.
-- Open rows of `signoff/pending`: none; `signoff/pending` is empty.
+- Open rows of `signoff/pending` at release 1.2: none. The rows now open belong to the work after it
+  (section "After release 1.2").
 
 To build every view of the release from a clean checkout: `make signoff` (or `make final` then `make
 views`). The views land in `build/kamacite_ssw/views`, and each is read back by the tool that would use it:
@@ -152,7 +184,8 @@ It runs `signoff run signoff/kamacite_ssw.toml --only lock,design,bench`, `--onl
 `--only mutants` on the sources beside the flow through global placement (`make place`), then `signoff run --early` on the placed
 database, the floorplan and scan check (`make check-floorplan`), the SRAM-pin check
 (`make check-sram-pins`) and the patch-stage tests (`make test-wire-turns`, `test-trunk-widen`,
-`test-min-area`, `test-patch-antenna`). It prints `N passed, N failed` and fails on any failed step. On a
+`test-min-area`, `test-patch-antenna`). It prints `N passed, N failed` and fails on any failed step. The floorplan check reports a miss listed
+in `signoff/pending` as open and passes. On a
 clean clone with an empty home folder it took 8 min 57 s beside the placement of a clean build (run
 `ci-15`), 13 min 27 s beside a release run (run `ci-16`) and 11 min 43 s beside the own checks of a
 clean build (run `ci-18`), 11 steps passing, most of it in `make place` and the mutant runs.
@@ -240,6 +273,13 @@ setup by 0.242 ns once the tree clocked the read registers on time (slack report
 halves, because the single adder missed by 0.201 ns under the kit's standard-cell Liberty (run `lib-1`,
 `harm_phase[31]`). Synthesis then gives 58,332 logic cells, and the bench, coverage and mutants pass
 unchanged (run `fn-2`).
+
+One RTL change followed for release 1.3, in commits `a4409fc` and `66e00b2`. The write-phase loop applied
+its step, a count of sample cycles, as write clocks, and never locked below about 66 MHz (the bench's
+`write_low` at 50 MHz fails on the earlier loop). The step is now scaled by `WRITE_CLOCKS / P`, which a
+divider keeps ready after each wedge tick, in a product pipelined over three stages. Synthesis gives
+61,158 logic cells, and the frozen outline starts at 54.58% utilization against the specification's 53%
+(`signoff/pending`, `start_utilization`).
 
 ## Open items
 
