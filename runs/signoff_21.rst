@@ -76,7 +76,8 @@ checksum). Its repair stage ran three more times on the same clone, each time fr
        ``repair_design`` met more than 20 such nets and stopped the stage
    * - ``e2b3d44``
      - Three rounds again
-     - Started at 17:48; not finished when this record was written
+     - Finished at 18:39: -0.087 ns on 4 endpoints, hold +0.116 ns at the fast corner, no slew or
+       capacitance violator (``8_eco.odb``); the patch stage had started when this record was written
 
 A probe on ``signoff-20``'s ``7_route.odb`` (run ``grt-probe``) showed that a full global route between two
 incremental sessions, followed by ``repair_design``, runs without error; it did not show that the new
@@ -99,7 +100,8 @@ CI run ``ci-21`` (a clean clone of ``161e84c``, empty home folder) failed one st
 check read 54.58% starting utilization against 53% +/- 1.0. The conversion adds about 32,500 um2 of cells
 (234 flops and four multiplier slices), and the die-area limit holds the outline. The miss stands in
 ``signoff/pending``, and the floorplan check now reports a listed miss as open. ``ci-21b`` on ``c9dccbd``:
-11 passed, 0 failed.
+11 passed, 0 failed. ``ci-22`` on ``d92d564``: 11 passed, 0 failed, in 9 min 20 s beside the repair stage of
+``signoff-21``.
 
 What was not run: the patch and final stages, sign-off, the own checks and the views on any build of the
 new RTL.

@@ -69,8 +69,9 @@ These commits follow release 1.2 on the main branch. None has a complete build y
 - Not built through: `signoff-21` (a clean clone of `ce14f95`, the repair stage run again at `c9dccbd`)
   reached the repair stage. After its route the block stood at -4.377 ns (TM bank-mux gates on long
   routes) and after two repair rounds at -0.091 ns on 3 `sync_detect` endpoints; its third round kept two
-  nets out of the resizer and changed one cell, and its fourth stopped on more than 20 such nets. The
-  stage now runs three rounds again, which is not yet run to its end.
+  nets out of the resizer and changed one cell, and its fourth stopped on more than 20 such nets. With
+  three rounds again (commit `e2b3d44`) the stage finished at -0.087 ns on 4 endpoints, hold +0.116 ns, no
+  slew or capacitance violator; the later stages and sign-off have not run on it.
 - Starting utilization: the conversion grew synthesis to 61,158 logic cells, 54.58% at the frozen outline
   against 53% +/- 1.0 (CI run `ci-21`). The floorplan check lists it as open from `signoff/pending`.
 
