@@ -489,41 +489,50 @@ proc buffer_sram_inputs {master} {
 # round routes the joined nets again; its extraction shows what it gave.
 proc unbuffer_failing_paths {margin} {
     set block [ord::get_db_block]
-    set removed {}
+
+    # Collect the cells first, since an edit frees the paths
+    set found [dict create]
     foreach path [failing_paths $margin 16] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output"} {
                 continue
             }
-            set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL" || ![string match rebuffer* [$inst getName]] ||
-                [$inst getName] in $removed || [$inst isDoNotTouch]} {
-                continue
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[string match rebuffer* $name] && ![dict exists $found $name]} {
+                dict set found $name [get_full_name [get_property $path endpoint]]
             }
-            set input [[$inst findITerm A] getNet]
-            set output [[$inst findITerm X] getNet]
-            if {$input eq "NULL" || $output eq "NULL" || [$input isDoNotTouch] || [$output isDoNotTouch]} {
-                continue
-            }
-            foreach load [$output getITerms] {
-                if {[$load getInst] ne $inst} {
-                    $load disconnect
-                    $load connect $input
-                }
-            }
-            foreach port [$output getBTerms] {
-                $port disconnect
-                $port connect $input
-            }
-            puts [format "eco: took %s (%s) off the path to %s" [$inst getName] \
-                [[$inst getMaster] getName] [get_full_name [get_property $path endpoint]]]
-            lappend removed [$inst getName]
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
         }
     }
-    puts "eco: [llength $removed] rebuffer cells taken off failing setup paths"
+
+    # Join each cell's loads to its input net
+    set removed 0
+    dict for {name endpoint} $found {
+        set inst [db_inst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [$input isDoNotTouch] || [$output isDoNotTouch]} {
+            continue
+        }
+        foreach load [$output getITerms] {
+            if {[$load getInst] ne $inst} {
+                $load disconnect
+                $load connect $input
+            }
+        }
+        foreach port [$output getBTerms] {
+            $port disconnect
+            $port connect $input
+        }
+        puts "eco: took $name ([[$inst getMaster] getName]) off the path to $endpoint"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts "eco: $removed rebuffer cells taken off failing setup paths"
 }
 
 # List the nets that have no wire
