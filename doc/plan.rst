@@ -803,16 +803,6 @@ does not reach every pin. Each resizer command of a round therefore runs under a
 that RSZ-0074 names is set ``dont_touch`` before the command runs again, up to 20 times. In ``signoff-21``
 the third round kept two nets out this way, and a fourth round met more than 20, so three rounds run.
 
-``ECO_TRIM_ROUNDS`` (one) further rounds follow without the resizer. After the three rounds of
-``signoff-21``, 4 endpoints still failed, -0.087 ns at worst (``sync_detect``'s ``g_sum[50]``), on
-paths that ran through rebuffer cells of the earlier setup repairs: a ``buf_1`` between two ``buf_8``
-(0.144 ns) and a ``buf_1`` behind an ``and2_1`` (0.130 ns), each keeping a side load off the path. The
-resizer's own buffer removal crashes the router's net update on a routed block, so a trim round takes
-each rebuffer cell on a path under the setup margin out in the database (its loads join its input net),
-then sets weak drivers down at their loads and buffers slow outputs as the other rounds do, and routes
-and extracts the same way. It repairs no hold: a removed buffer only makes its path faster by the
-buffer's delay, and the stage's extraction reports hold after it.
-
 Routing again on a routed block needs the router to read the block's wires back, and this OpenROAD
 release's reader misreads two forms that its own writer leaves in the database: a turn into a point with
 a wire extension (DRT-1010, run ``eco-1``) and the layer after a via that goes back down, which it takes

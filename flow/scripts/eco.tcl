@@ -6,9 +6,6 @@
 # (the patch stage cannot patch those; routed again, they mostly get room).
 # A net that a round changes is timed without wires until the round's route
 # is extracted, so the next round sees what the change really gave.
-# ECO_TRIM_ROUNDS further rounds follow without the resizer: they take its
-# buffers off the failing setup paths, set weak drivers down at their loads
-# and buffer slow outputs, then route and extract as the others do.
 source flow/scripts/corners.tcl
 source flow/scripts/extract.tcl
 source flow/scripts/wire_turns.tcl
@@ -476,65 +473,6 @@ proc buffer_sram_inputs {master} {
     puts "eco: $count SRAM inputs buffered at their pins"
 }
 
-# Take the resizer's buffers off the failing setup paths
-# After the three rounds of the clean build signoff-21, 4 endpoints still
-# failed, -0.087 ns at worst (sync_detect's g_sum[50]). That path ran through
-# two rebuffer cells of earlier setup repairs: a sg13g2_buf_1 between two
-# sg13g2_buf_8 (0.144 ns) and a sg13g2_buf_1 behind a sg13g2_and2_1 (0.130
-# ns), each keeping a side load off the path. A fourth round of the resizer
-# stopped on more than 20 nets with RSZ-0074, and the resizer's own buffer
-# removal crashes the router's net update on a routed block. So each rebuffer
-# cell on a path under the setup margin is taken out here in the database:
-# its loads join its input net, and the cell and its output net go. The
-# round routes the joined nets again; its extraction shows what it gave.
-proc unbuffer_failing_paths {margin} {
-    set block [ord::get_db_block]
-
-    # Collect the cells first, since an edit frees the paths
-    set found [dict create]
-    foreach path [failing_paths $margin 16] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} {
-                continue
-            }
-            set name [get_full_name [get_cells -of_objects $pin]]
-            if {[string match rebuffer* $name] && ![dict exists $found $name]} {
-                dict set found $name [get_full_name [get_property $path endpoint]]
-            }
-        }
-    }
-
-    # Join each cell's loads to its input net
-    set removed 0
-    dict for {name endpoint} $found {
-        set inst [db_inst $name]
-        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-            continue
-        }
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        if {$input eq "NULL" || $output eq "NULL" || [$input isDoNotTouch] || [$output isDoNotTouch]} {
-            continue
-        }
-        foreach load [$output getITerms] {
-            if {[$load getInst] ne $inst} {
-                $load disconnect
-                $load connect $input
-            }
-        }
-        foreach port [$output getBTerms] {
-            $port disconnect
-            $port connect $input
-        }
-        puts "eco: took $name ([[$inst getMaster] getName]) off the path to $endpoint"
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
-    }
-    puts "eco: $removed rebuffer cells taken off failing setup paths"
-}
-
 # List the nets that have no wire
 proc unwired_nets {} {
     set names {}
@@ -619,8 +557,7 @@ proc resize_with_routes {round command} {
 }
 
 # One round of repair and routing
-# A trim round leaves the resizer out (see unbuffer_failing_paths).
-proc eco_round {round {trim 0}} {
+proc eco_round {round} {
     global out
     set block [ord::get_db_block]
 
@@ -652,26 +589,18 @@ proc eco_round {round {trim 0}} {
     # The cells that placement and the tree keep out stay out here too.
     set ::eco_dont_use [concat {sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfbbp_1} $::env(ECO_DONT_USE)]
     set_dont_use [get_lib_cells $::eco_dont_use]
-    if {!$trim} {
-        resize_with_routes $round [list repair_design -slew_margin $::env(ECO_SLEW_MARGIN) \
-            -cap_margin $::env(ECO_SLEW_MARGIN)]
-        resize_cap_violators $::env(ECO_SLEW_MARGIN)
-    }
+    resize_with_routes $round [list repair_design -slew_margin $::env(ECO_SLEW_MARGIN) \
+        -cap_margin $::env(ECO_SLEW_MARGIN)]
+    resize_cap_violators $::env(ECO_SLEW_MARGIN)
     buffer_slew_violators
-    if {$trim} {
-        unbuffer_failing_paths $::env(ECO_SETUP_MARGIN)
-    } else {
-        resize_with_routes $round [list repair_timing -setup -skip_buffer_removal \
-            -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)]
-    }
+    resize_with_routes $round [list repair_timing -setup -skip_buffer_removal \
+        -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)]
     place_weak_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_MOVE_SLEW)
     # After setup repair: the driver's net keeps its extracted wire until the
     # block is routed again, so timed at once the buffer only adds its delay.
     buffer_slow_outputs $::env(ECO_SETUP_MARGIN) $::env(ECO_PATH_SLEW) $::env(ECO_PATH_BUFFER)
-    if {!$trim} {
-        resize_with_routes $round [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-            -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)]
-    }
+    resize_with_routes $round [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+        -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION)]
 
     # Legalize new and resized cells only
     set held {}
@@ -814,9 +743,6 @@ proc eco_round {round {trim 0}} {
 set ::eco_moved [dict create]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     eco_round $round
-}
-for {set trim 1} {$trim <= $::env(ECO_TRIM_ROUNDS)} {incr trim} {
-    eco_round [expr {$::env(ECO_ROUNDS) + $trim}] 1
 }
 
 # Extract again and report
