@@ -131,8 +131,8 @@ $(BUILD_DIR)/7_route.shift: $(BUILD_DIR)/7_route.odb flow/scripts/route_shift.tc
 	touch $@
 
 # Minimum-area patches on the repaired block
-$(BUILD_DIR)/9_patch.stamp: $(BUILD_DIR)/8_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/8_eco.odb flow/scripts/patch.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py flow/scripts/trunk_widen.py scripts/clock_trunk_current.py $(COMMON),PATCH_LAYERS)
+$(BUILD_DIR)/9_patch.stamp: $(BUILD_DIR)/8_trim.odb FORCE
+	$(call stamp,$(BUILD_DIR)/8_trim.odb flow/scripts/patch.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py flow/scripts/trunk_widen.py scripts/clock_trunk_current.py $(COMMON),PATCH_LAYERS)
 
 $(BUILD_DIR)/9_patch.odb: $(BUILD_DIR)/9_patch.stamp
 	$(OPENROAD) flow/scripts/patch.tcl 2>&1 | tee $(LOGS)/9_patch.log
@@ -207,7 +207,7 @@ test-patch-antenna:
 # CHECK_DB names one. SCAN_FAULT (bypass or cut), BIST_FAULT (stuck) and
 # XSTATE_FAULT (reset) plant a known fault, and the check must then fail.
 export OWNCHECK_DIR ?= build/owncheck
-STAGE_DBS := $(wildcard $(foreach stage,4_place 5_cts 6_grt 7_route 8_eco final,$(BUILD_DIR)/$(stage).odb))
+STAGE_DBS := $(wildcard $(foreach stage,4_place 5_cts 6_grt 7_route 8_eco 8_trim final,$(BUILD_DIR)/$(stage).odb))
 export CHECK_DB ?= $(if $(STAGE_DBS),$(firstword $(shell ls -t $(STAGE_DBS))))
 export SCAN_FAULT BIST_FAULT XSTATE_FAULT
 
@@ -251,3 +251,4 @@ report-clock-arrivals:
 # Hand-off views and the repair stage on the routed block
 -include flow/views.mk
 include flow/eco.mk
+include flow/trim.mk

@@ -10,7 +10,7 @@
 # which changes no connection.
 source flow/scripts/common.tcl
 source flow/scripts/min_area.tcl
-read_db $out/8_eco.odb
+read_db $out/8_trim.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set plan [plan_min_area 9_patch]

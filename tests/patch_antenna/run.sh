@@ -12,7 +12,7 @@ for case in good bad; do
   echo "patch_antenna: building the $case case"
   if ! make --no-print-directory -f flow/Makefile BUILD_DIR="$dir" CASE=$case \
       --eval 'patch-antenna-case: ; $(OPENROAD) tests/cases/patch_antenna/build.tcl' patch-antenna-case \
-      > "$dir/build.log" 2>&1 || [ ! -f "$dir/8_eco.odb" ]; then
+      > "$dir/build.log" 2>&1 || [ ! -f "$dir/8_trim.odb" ]; then
     echo "patch_antenna: FAIL $case case not built, see $dir/build.log"
     failures=$((failures + 1))
     continue

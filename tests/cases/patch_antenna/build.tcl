@@ -36,5 +36,5 @@ detailed_placement
 set_routing_layers -signal Metal2-Metal3
 global_route
 detailed_route -droute_end_iter 5 -verbose 0
-write_db $::env(BUILD_DIR)/8_eco.odb
-puts "patch_antenna_case: wrote $::env(CASE) case to $::env(BUILD_DIR)/8_eco.odb"
+write_db $::env(BUILD_DIR)/8_trim.odb
+puts "patch_antenna_case: wrote $::env(CASE) case to $::env(BUILD_DIR)/8_trim.odb"
