@@ -803,6 +803,21 @@ does not reach every pin. Each resizer command of a round therefore runs under a
 that RSZ-0074 names is set ``dont_touch`` before the command runs again, up to 20 times. In ``signoff-21``
 the third round kept two nets out this way, and a fourth round met more than 20, so three rounds run.
 
+Trim of the failing setup paths
+'''''''''''''''''''''''''''''''
+
+After the three rounds of ``signoff-21``, 4 endpoints still failed, -0.087 ns at worst (``sync_detect``'s
+``g_sum[50]``). Their paths ran through rebuffer cells of the earlier setup repairs (a ``buf_1`` between
+two ``buf_8``, 0.144 ns) and through ``buf_1`` and ``buf_2`` cells of up to 0.26 ns each. ``make trim``
+(``flow/scripts/trim.tcl``) works on the repaired block without the resizer. Each rebuffer cell on a path
+under ``ECO_SETUP_MARGIN`` is taken out in the database, with its loads joined to its input net, and each
+``buf_1`` or ``buf_2`` left on such a path takes ``TRIM_BUFFER`` (``buf_4``). Only the resized cells are
+legalized, and their nets, the nets of their row neighbours and the joined nets are routed again before
+the block is extracted. No cell is moved. Trial ``trim-1`` on the repaired block of ``signoff-21`` took
+six rebuffer cells out and set one gate down at its load. ``sync_detect`` rose to -0.014 ns, but
+``write_phase``'s ``partial[0]`` fell from -0.025 to -0.217 ns, because the moved ``nand3_1`` left its
+``buf_1`` driver on a 177 um wire.
+
 Routing again on a routed block needs the router to read the block's wires back, and this OpenROAD
 release's reader misreads two forms that its own writer leaves in the database: a turn into a point with
 a wire extension (DRT-1010, run ``eco-1``) and the layer after a via that goes back down, which it takes

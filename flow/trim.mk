@@ -1,13 +1,13 @@
 # Trim of the failing setup paths on the repaired block
 
-# Size that a buf_1 or buf_2 on a path under ECO_SETUP_MARGIN takes
-export TRIM_BUFFER = sg13g2_buf_4
+# Cells that can delay a failing register's clock, in the order tried
+export TRIM_SKEW_CELLS = sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1
 
 .PHONY: trim
 trim: $(BUILD_DIR)/8_trim.odb
 
 $(BUILD_DIR)/8_trim.stamp: $(BUILD_DIR)/8_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/8_eco.odb flow/trim.mk flow/scripts/trim.tcl flow/scripts/extract.tcl flow/scripts/wire_turns.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py $(ECO_RULES) $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS ROUTE_THREADS ROUTE_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS ECO_SETUP_MARGIN TRIM_BUFFER PATCH_LAYERS)
+	$(call stamp,$(BUILD_DIR)/8_eco.odb flow/trim.mk flow/scripts/trim.tcl flow/scripts/extract.tcl flow/scripts/wire_turns.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py $(ECO_RULES) $(COMMON) $(CORNER_LIBS) $(SDC),SIGNAL_LAYERS ROUTE_THREADS ROUTE_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN TRIM_SKEW_CELLS PATCH_LAYERS)
 
 $(BUILD_DIR)/8_trim.odb: $(BUILD_DIR)/8_trim.stamp
 	$(OPENROAD) flow/scripts/trim.tcl 2>&1 | tee $(LOGS)/8_trim.log

@@ -1,14 +1,13 @@
 # Trim of the failing setup paths
 # After the repair stage's three rounds on signoff-21, 4 endpoints still
 # failed, -0.087 ns at worst (sync_detect's g_sum[50]), and a fourth round of
-# the resizer stopped on more than 20 nets with RSZ-0074. Those paths ran
-# through rebuffer cells of earlier setup repairs (a sg13g2_buf_1 between two
-# sg13g2_buf_8, 0.144 ns) and through sg13g2_buf_1 and _2 cells of up to
-# 0.26 ns each. This stage works without the resizer: each rebuffer cell on a
-# path under the setup margin is taken out in the database, its loads joined
-# to its input net, and each buf_1 or buf_2 left on such a path takes
-# TRIM_BUFFER. No cell is moved: in trial trim-1 a gate set down at its load
-# left its buf_1 driver on a 177 um wire and the path fell to -0.217 ns.
+# the resizer stopped on more than 20 nets with RSZ-0074. Edits to the data
+# paths came out worse once routed: in trial trim-2, taking rebuffer cells
+# out put their loads back on weak gates and buf_4 cells in place of buf_1
+# and buf_2 were slower at those loads (-0.217 ns). The failing registers
+# are among the earliest sinks of the sample tree, with 0.19 ns of hold and
+# 3.9 ns of setup to spare on their own paths, so each takes its clock from
+# a cell of TRIM_SKEW_CELLS put in between its leaf net and its clock pin.
 source flow/scripts/corners.tcl
 source flow/scripts/extract.tcl
 source flow/scripts/wire_turns.tcl
@@ -21,89 +20,97 @@ set_parasitics
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 read_extracted 8_eco
 report_extracted "trim in"
-
-# Collect the buffers on the failing paths
-# Names are taken first, since an edit frees the timing paths.
-set rebuffers [dict create]
-set small [dict create]
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-        -endpoint_path_count 16 -slack_max $::env(ECO_SETUP_MARGIN)] {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-            continue
-        }
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst $cell]
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {![string match sg13g2_buf_* $master] || [$inst isDoNotTouch] ||
-            [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} {
-            continue
-        }
-        if {[string match rebuffer* $name]} {
-            dict set rebuffers $name $endpoint
-        } elseif {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
-            dict set small $name $endpoint
-        }
-    }
-}
-
-# Take the rebuffer cells out
 global_route -start_incremental -congestion_report_file $out/reports/8_trim_congestion.rpt
-set changed_nets [dict create]
-set removed 0
-dict for {name endpoint} $rebuffers {
-    set inst [$block findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    if {[$input isDoNotTouch] || [$output isDoNotTouch] || [llength [$output getBTerms]]} {
-        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
-            dict set small $name $endpoint
-        }
-        continue
-    }
-    foreach load [$output getITerms] {
-        if {[$load getInst] ne $inst} {
-            $load disconnect
-            $load connect $input
-        }
-    }
-    dict set changed_nets [$input getName] 1
-    puts "trim: took $name ([[$inst getMaster] getName]) off the path to $endpoint"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed
-}
-puts "trim: [dict size $rebuffers] rebuffer cells on failing paths, $removed taken out"
 
-# Size the small buffers up
-set master [[ord::get_db] findMaster $::env(TRIM_BUFFER)]
-set resized {}
-dict for {name endpoint} $small {
+# Worst setup slack to a register, hold slack to any of its pins and setup
+# slack from its clock pin
+proc register_slacks {name} {
+    set setup [find_timing_paths -path_delay max -scenes slow -to [get_pins $name/D] -group_path_count 1]
+    set hold [find_timing_paths -path_delay min -scenes fast -to [get_pins $name/*] -group_path_count 1]
+    set from [find_timing_paths -path_delay max -scenes slow -from [get_pins $name/CLK] -group_path_count 1]
+    set slacks {}
+    foreach paths [list $setup $hold $from] {
+        lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    }
+    return $slacks
+}
+
+# Collect the failing registers
+# Names are taken first, since an edit frees the timing paths.
+set margin $::env(ECO_SETUP_MARGIN)
+set registers {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "D"} {
+        error "trim: failing endpoint [get_full_name $pin] is not a register's D pin"
+    }
+    lappend registers [get_full_name [get_cells -of_objects $pin]]
+}
+puts "trim: [llength $registers] registers under 0 ns of setup"
+
+# Delay each register's clock
+# Every cell of the list is tried in turn. The first that brings setup to the
+# margin while hold and the register's own paths keep theirs stays, or else
+# the one that gives the best setup within those bounds.
+set added {}
+set changed_nets [dict create]
+foreach name $registers {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    lassign [register_slacks $name] setup hold from
+    puts [format "trim: %s setup %.3f hold %.3f from its clock %.3f ns" $name $setup $hold $from]
+
+    set cell_name "[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_skew"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(TRIM_SKEW_CELLS) 0]] $cell_name]
+    set net [odb::dbNet_create $block "${cell_name}_net"]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$cell findITerm A] connect $leaf
+    [$cell findITerm X] connect $net
+    lassign [$inst getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+
+    set best {}
+    foreach master_name $::env(TRIM_SKEW_CELLS) {
+        $cell swapMaster [[ord::get_db] findMaster $master_name]
+        lassign [register_slacks $name] new_setup new_hold new_from
+        puts [format "trim:   with %s setup %.3f hold %.3f from its clock %.3f ns" $master_name $new_setup $new_hold $new_from]
+        if {$new_hold < $::env(ECO_HOLD_MARGIN) || $new_from < $margin} {
+            continue
+        }
+        if {$best eq "" || [lindex $best 1] < $margin && $new_setup > [lindex $best 1]} {
+            set best [list $master_name $new_setup]
+        }
+    }
+    if {$best eq "" || [lindex $best 1] <= $setup} {
+        [$cell findITerm A] disconnect
+        [$cell findITerm X] disconnect
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        puts "trim: $name left as it was"
         continue
     }
-    set old [[$inst getMaster] getName]
-    if {![$inst swapMaster $master]} {
-        error "trim: $name could not take $::env(TRIM_BUFFER)"
-    }
-    lappend resized $inst
-    puts "trim: $name from $old to $::env(TRIM_BUFFER) on the path to $endpoint"
+    $cell swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    lappend added $cell
+    dict set changed_nets [$leaf getName] 1
+    dict set changed_nets [$net getName] 1
+    puts "trim: $name clocked through [lindex $best 0] ($cell_name)"
 }
-puts "trim: [llength $resized] buffers sized up"
+puts "trim: [llength $added] registers clocked later"
 
-# Legalize the resized cells only
-set before [dict create]
+# Legalize the new cells only
 set held {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -116,14 +123,11 @@ check_placement
 connect_supplies
 
 # Collect the nets to route again
-# A resized cell's nets go, and so do those of the cells that abut it in its
-# row, whose pins can lose their access points beside the wider cell.
+# The nets of the cells that abut a new cell in its row go too, since their
+# pins can lose their access points beside it.
 set reach [$block getDbUnitsPerMicron]
-foreach inst $resized {
+foreach inst $added {
     set box [$inst getBBox]
-    if {[$inst getLocation] ne [dict get $before [$inst getName]]} {
-        puts "trim: [$inst getName] moved to [$inst getLocation]"
-    }
     foreach other [$block getInsts] {
         set other_box [$other getBBox]
         if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] - $reach ||

@@ -203,6 +203,7 @@ The flow stages run from the repository root and write to `build/kamacite_ssw/`:
     make global-route   # global route, repair with incremental routing, 6_grt.odb
     make route          # detailed route, antenna repair, extraction and reports in both modes, 7_route.odb
     make eco            # rounds of repair on the extracted routed block, each routing only the changed nets, 8_eco.odb
+    make trim           # rebuffer cells off and small buffers sized up on the failing setup paths, 8_trim.odb
     make patch          # a patch on each routed island under the minimum area, 9_patch.odb
     make final          # fill, overlapping TopVia1 arrays taken off, final.odb, the final netlist and final.gds
     make signoff        # everything above, then signoff run, every own check below and the views
