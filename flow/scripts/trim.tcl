@@ -24,12 +24,14 @@ global_route -start_incremental -congestion_report_file $out/reports/8_trim_cong
 
 # Worst setup slack to a register, hold slack to any of its pins and setup
 # slack from its clock pin
+# Each slack is read before the next search, which frees the last one's paths.
 proc register_slacks {name} {
-    set setup [find_timing_paths -path_delay max -scenes slow -to [get_pins $name/D] -group_path_count 1]
-    set hold [find_timing_paths -path_delay min -scenes fast -to [get_pins $name/*] -group_path_count 1]
-    set from [find_timing_paths -path_delay max -scenes slow -from [get_pins $name/CLK] -group_path_count 1]
     set slacks {}
-    foreach paths [list $setup $hold $from] {
+    foreach query [list \
+            [list -path_delay max -scenes slow -to [get_pins $name/D]] \
+            [list -path_delay min -scenes fast -to [get_pins $name/*]] \
+            [list -path_delay max -scenes slow -from [get_pins $name/CLK]]] {
+        set paths [find_timing_paths {*}$query -group_path_count 1]
         lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
     }
     return $slacks
