@@ -37,19 +37,19 @@ proc register_slacks {name} {
     return $slacks
 }
 
-# Collect the failing registers
+# Collect the registers under the setup margin
 # Names are taken first, since an edit frees the timing paths.
 set margin $::env(ECO_SETUP_MARGIN)
 set registers {}
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max 0.0] {
+        -endpoint_path_count 1 -slack_max $margin] {
     set pin [get_property $path endpoint]
     if {[get_property $pin lib_pin_name] ne "D"} {
         error "trim: failing endpoint [get_full_name $pin] is not a register's D pin"
     }
     lappend registers [get_full_name [get_cells -of_objects $pin]]
 }
-puts "trim: [llength $registers] registers under 0 ns of setup"
+puts "trim: [llength $registers] registers under the setup margin"
 
 # Delay each register's clock
 # Every cell of the list is tried in turn. The first that brings setup to the
