@@ -171,11 +171,5 @@ foreach name [dict keys $changed_nets] {
     }
 }
 
-# Extract and report
-extract_routed 8_trim
-report_extracted trim
-report_insertion trim
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/8_trim_electrical.txt
-
 write_db $out/8_trim.odb
 puts "trim: wrote $out/8_trim.odb"
