@@ -1,13 +1,17 @@
-# Trim of the failing setup paths
+# Trim of the failing setup paths and of the sample clock's skew
 # After the repair stage's three rounds on signoff-21, 4 endpoints still
 # failed, -0.087 ns at worst (sync_detect's g_sum[50]), and a fourth round of
 # the resizer stopped on more than 20 nets with RSZ-0074. Edits to the data
-# paths came out worse once routed: in trial trim-2, taking rebuffer cells
-# out put their loads back on weak gates and buf_4 cells in place of buf_1
+# paths came out worse once routed: in trial trim-2, taking every rebuffer
+# cell out put loads back on weak gates, and buf_4 cells in place of buf_1
 # and buf_2 were slower at those loads (-0.217 ns). The failing registers
 # are among the earliest sinks of the sample tree, with 0.19 ns of hold and
 # 3.9 ns of setup to spare on their own paths, so each takes its clock from
 # a cell of TRIM_SKEW_CELLS put in between its leaf net and its clock pin.
+# The sample clock's derated skew was 0.604 ns after the repair stage, over
+# the 0.6 ns limit, with the leaves behind two of the global-route stage's
+# detour buffers as its latest sinks, so those leaves hang from the detour
+# buffer's input net again first.
 source flow/scripts/corners.tcl
 source flow/scripts/extract.tcl
 source flow/scripts/wire_turns.tcl
@@ -21,6 +25,46 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 read_extracted 8_eco
 report_extracted "trim in"
 global_route -start_incremental -congestion_report_file $out/reports/8_trim_congestion.rpt
+
+# Earliest and latest sample clock pins at the slow corner, with the derates
+proc sample_latency {} {
+    sta::redirect_string_begin
+    report_clock_latency -clock clk_sample -scenes slow -digits 4
+    set report [sta::redirect_string_end]
+    set section [lindex [regexp -inline {rise -> rise\n(.*?)\n\n} $report] 1]
+    if {![regexp {\n\s+([-\d.]+)\s+network latency (\S+)\n\s+([-\d.]+) network latency (\S+)} \
+            $section -> earliest first latest last]} {
+        error "trim: no sample clock latency report to read"
+    }
+    return [list $earliest $first $latest $last]
+}
+
+# The input pins of a net
+proc input_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Join a buffer's loads to its input net, and take it out
+proc remove_buffer {inst} {
+    set block [ord::get_db_block]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    return $input
+}
 
 # Worst setup slack to a register, hold slack to any of its pins and setup
 # slack from its clock pin
@@ -37,9 +81,68 @@ proc register_slacks {name} {
     return $slacks
 }
 
+# Hang late leaves from above their detour buffer
+# A detour buffer goes while the block's latest sample clock pin lies behind
+# it, past the skew that TRIM_SKEW_LIMIT allows, and its input net stays
+# within the tree's fanout limit.
+set changed_nets [dict create]
+set skew_limit $::env(TRIM_SKEW_LIMIT)
+while 1 {
+    lassign [sample_latency] earliest first latest last
+    puts [format "trim: sample clock %.3f ns (%s) to %.3f ns (%s), skew %.3f ns" \
+        $earliest $first $latest $last [expr {$latest - $earliest}]]
+    if {$latest - $earliest <= $skew_limit} {
+        break
+    }
+    set leaf [[[[sta::sta_to_db_pin [get_pins $last]] getNet] getFirstOutput] getInst]
+    set feeder [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match clk_sample_detour_buffer_* [$feeder getName]]} {
+        puts "trim: the latest pin's leaf [$leaf getName] has no detour buffer above it"
+        break
+    }
+    set above [[$feeder findITerm A] getNet]
+    set loads [input_count [[$feeder findITerm X] getNet]]
+    if {[input_count $above] - 1 + $loads > $::env(CTS_CLUSTER_SIZE)} {
+        puts "trim: [$feeder getName] kept, [$above getName] has no room for its $loads leaves"
+        break
+    }
+    remove_buffer $feeder
+    dict set changed_nets [$above getName] 1
+    puts "trim: [$feeder getName] taken out, its $loads leaves hang from [$above getName]"
+}
+
+# Take out rebuffer cells between buffers on the failing paths
+# A rebuffer cell that a buffer drives only adds its delay to the path (a
+# sg13g2_buf_1 of 0.144 ns between two sg13g2_buf_8 on the path to g_sum[50]).
+set margin $::env(ECO_SETUP_MARGIN)
+set chained {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+        -endpoint_path_count 16 -slack_max $margin] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {![string match rebuffer* [$inst getName]] || [$inst getName] in $chained ||
+            [$inst isDoNotTouch] || [llength [[[$inst findITerm X] getNet] getBTerms]]} {
+            continue
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+}
+foreach name $chained {
+    set inst [$block findInst $name]
+    puts "trim: took $name ([[$inst getMaster] getName]) out from behind a buffer"
+    dict set changed_nets [[remove_buffer $inst] getName] 1
+}
+
 # Collect the registers under the setup margin
 # Names are taken first, since an edit frees the timing paths.
-set margin $::env(ECO_SETUP_MARGIN)
 set registers {}
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max $margin] {
@@ -53,10 +156,11 @@ puts "trim: [llength $registers] registers under the setup margin"
 
 # Delay each register's clock
 # Every cell of the list is tried in turn. The first that brings setup to the
-# margin while hold and the register's own paths keep theirs stays, or else
-# the one that gives the best setup within those bounds.
+# margin while hold and the register's own paths keep theirs, and the sample
+# clock's skew stays within TRIM_SKEW_LIMIT, stays, or else the one that
+# gives the best setup within those bounds.
+lassign [sample_latency] earliest
 set added {}
-set changed_nets [dict create]
 foreach name $registers {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -83,8 +187,10 @@ foreach name $registers {
     foreach master_name $::env(TRIM_SKEW_CELLS) {
         $cell swapMaster [[ord::get_db] findMaster $master_name]
         lassign [register_slacks $name] new_setup new_hold new_from
-        puts [format "trim:   with %s setup %.3f hold %.3f from its clock %.3f ns" $master_name $new_setup $new_hold $new_from]
-        if {$new_hold < $::env(ECO_HOLD_MARGIN) || $new_from < $margin} {
+        lassign [sample_latency] - - latest
+        puts [format "trim:   with %s setup %.3f hold %.3f from its clock %.3f ns, sample skew %.3f ns" \
+            $master_name $new_setup $new_hold $new_from [expr {$latest - $earliest}]]
+        if {$new_hold < $::env(ECO_HOLD_MARGIN) || $new_from < $margin || $latest - $earliest > $skew_limit} {
             continue
         }
         if {$best eq "" || [lindex $best 1] < $margin && $new_setup > [lindex $best 1]} {
