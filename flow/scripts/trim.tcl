@@ -81,6 +81,25 @@ proc register_slacks {name} {
     return $slacks
 }
 
+# Registers under the setup margin
+# Names are taken first, since an edit frees the timing paths.
+proc registers_under {margin} {
+    set registers {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin lib_pin_name] ne "D"} {
+            error "trim: failing endpoint [get_full_name $pin] is not a register's D pin"
+        }
+        lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+    return $registers
+}
+
+# Collect the registers under the setup margin on the extracted wires
+set margin $::env(ECO_SETUP_MARGIN)
+set registers [registers_under $margin]
+
 # Hang late leaves from above their detour buffer
 # A detour buffer goes while the block's latest sample clock pin lies behind
 # it, past the skew that TRIM_SKEW_LIMIT allows, and its input net stays
@@ -106,15 +125,14 @@ while 1 {
         puts "trim: [$feeder getName] kept, [$above getName] has no room for its $loads leaves"
         break
     }
+    puts "trim: [$feeder getName] taken out, its $loads leaves hang from [$above getName]"
     remove_buffer $feeder
     dict set changed_nets [$above getName] 1
-    puts "trim: [$feeder getName] taken out, its $loads leaves hang from [$above getName]"
 }
 
 # Take out rebuffer cells between buffers on the failing paths
 # A rebuffer cell that a buffer drives only adds its delay to the path (a
 # sg13g2_buf_1 of 0.144 ns between two sg13g2_buf_8 on the path to g_sum[50]).
-set margin $::env(ECO_SETUP_MARGIN)
 set chained {}
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
         -endpoint_path_count 16 -slack_max $margin] {
@@ -141,17 +159,10 @@ foreach name $chained {
     dict set changed_nets [[remove_buffer $inst] getName] 1
 }
 
-# Collect the registers under the setup margin
-# Names are taken first, since an edit frees the timing paths.
-set registers {}
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $margin] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] ne "D"} {
-        error "trim: failing endpoint [get_full_name $pin] is not a register's D pin"
-    }
-    lappend registers [get_full_name [get_cells -of_objects $pin]]
-}
+# Add those under the margin after the edits
+# The joined nets are timed without wires until the block is routed again,
+# so the registers found on the extracted wires keep their place.
+set registers [lsort -unique [concat $registers [registers_under $margin]]]
 puts "trim: [llength $registers] registers under the setup margin"
 
 # Delay each register's clock
