@@ -406,6 +406,42 @@ run that decided something follows the table.
      - 0 at the first route; 0 router violations
      - not run
      - not read
+   * - ``trim-1``
+     - ``0a8bf8d`` (``signoff-21``'s repaired block, a probe)
+     - A fourth repair round without the resizer
+     - -0.217 / +1.621
+     - -0.44
+     - +0.116 (fast)
+     - not read
+     - not run
+     - not read
+   * - ``trim-2``
+     - ``812aaba`` (the same block)
+     - Trim stage, buffers out and sized up
+     - -0.217 / +1.621
+     - -0.41
+     - +0.116 (fast)
+     - not read
+     - not run
+     - not read
+   * - ``trim-3``
+     - ``63edecd`` (the same block)
+     - Final, then ``record-22``
+     - +0.071 / +1.621
+     - 0
+     - +0.115 (fast)
+     - not read
+     - not run
+     - 1.457
+   * - ``signoff-22``
+     - ``13fc9c6``; stages 1 to 8 from ``signoff-21``, stamps matched
+     - Views (``make signoff``); release run ``release-8``
+     - +0.081 / +1.621
+     - 0
+     - +0.116 (fast)
+     - 0 router violations
+     - clean
+     - 1.457
 
 Records
 -------
@@ -465,6 +501,9 @@ Records
   repair stage against RSZ-0074; no build reached sign-off (runs ``place-20``, ``signoff-20``,
   ``signoff-21``, ``grt-probe``, ``trunk-21``, ``ci-21``, ``ci-21b``; the bench's ``sweep-1`` is in the
   verification document).
+* ``signoff_22.rst``: the trim stage, which takes the new RTL's last setup misses and the sample skew
+  within their limits, and the build through sign-off (runs ``trim-1`` to ``trim-3``, ``record-22``,
+  ``record-23``, ``signoff-22``, ``release-8``, ``mapread-22``, ``ci-23``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of
