@@ -258,5 +258,23 @@ test that shows the fix.
      - The tree stage gives those nets the ``clock_trunk`` rule, and the check walks both trunks, each at
        its own clock's rate.
      - ``make test-power-grid`` (a write trunk that passes, one without the rule and one over the limit);
-       the check on ``signoff-21``'s route-stage database (run ``trunk-21``). Not yet run on a final
-       database
+       the check on ``signoff-21``'s route-stage database (run ``trunk-21``) and on ``signoff-22``'s final
+       block (at most 3.6% of the limit on the write trunk, passes)
+   * - I13
+     - After the repair stage of the new write-phase RTL the sample clock's derated skew was 0.604 ns, over
+       its 0.6 ns limit, and 4 setup paths failed by up to 0.087 ns while the resizer stopped on RSZ-0074.
+       The latest sinks hung behind two detour buffers that the global-route stage had judged on its first
+       routes.
+     - Serious
+     - The trim stage hangs such leaves from the detour buffer's input net again, takes rebuffer cells
+       that a buffer drives off the failing paths, and clocks each register under the setup margin through
+       a delay cell within the skew limit.
+     - Trials ``trim-1`` to ``trim-3``; ``make check-clock-tree`` on ``signoff-22`` (0.570 ns) and its
+       sign-off (setup +0.081 ns, ``release-8``)
+   * - I14
+     - On ``signoff-22`` one VSS Metal1 rail piece feeding the rail stack at x 1069 in the south channel
+       carries 101.1% of the electromigration target at 1.25 times peak power, beside three of the sample
+       tree's ``sg13g2_buf_16``.
+     - Serious
+     - Open: listed in ``signoff/pending`` as ``grid_em``.
+     - ``make check-power-grid`` on ``signoff-22`` (fails on that piece)

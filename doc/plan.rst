@@ -803,20 +803,31 @@ does not reach every pin. Each resizer command of a round therefore runs under a
 that RSZ-0074 names is set ``dont_touch`` before the command runs again, up to 20 times. In ``signoff-21``
 the third round kept two nets out this way, and a fourth round met more than 20, so three rounds run.
 
-Trim of the failing setup paths
-'''''''''''''''''''''''''''''''
+Trim of the failing setup paths and the sample skew
+'''''''''''''''''''''''''''''''''''''''''''''''''''
 
 After the three rounds of ``signoff-21``, 4 endpoints still failed, -0.087 ns at worst (``sync_detect``'s
-``g_sum[50]``). Their paths ran through rebuffer cells of the earlier setup repairs (a ``buf_1`` between
-two ``buf_8``, 0.144 ns) and through ``buf_1`` and ``buf_2`` cells of up to 0.26 ns each. ``make trim``
-(``flow/scripts/trim.tcl``) works on the repaired block without the resizer. Each rebuffer cell on a path
-under ``ECO_SETUP_MARGIN`` is taken out in the database, with its loads joined to its input net, and each
-``buf_1`` or ``buf_2`` left on such a path takes ``TRIM_BUFFER`` (``buf_4``). Only the resized cells are
-legalized, and their nets, the nets of their row neighbours and the joined nets are routed again before
-the block is extracted. No cell is moved. Trial ``trim-1`` on the repaired block of ``signoff-21`` took
-six rebuffer cells out and set one gate down at its load. ``sync_detect`` rose to -0.014 ns, but
-``write_phase``'s ``partial[0]`` fell from -0.025 to -0.217 ns, because the moved ``nand3_1`` left its
-``buf_1`` driver on a 177 um wire.
+``g_sum[50]``), and the sample clock's derated skew was 0.604 ns against the 0.6 ns limit. ``make trim``
+(``flow/scripts/trim.tcl``) works on the repaired block without the resizer, in three steps:
+
+#. While the latest sample clock pin lies behind a detour buffer of the global-route stage and the skew
+   is over ``TRIM_SKEW_LIMIT`` (0.57 ns), that buffer's leaves hang from its input net again, if the net
+   stays within the fanout limit. The detour was judged on the first global routes, and on the routed
+   block the leaves behind ``clk_sample_detour_buffer_2`` and ``_3`` had become the latest of the block.
+#. A rebuffer cell that a buffer drives, on a path under ``ECO_SETUP_MARGIN``, is taken out, since it only
+   adds its delay (a ``buf_1`` of 0.144 ns between two ``buf_8`` on the path to ``g_sum[50]``).
+#. Each register under the margin, found on the extracted wires before any edit and again after them,
+   takes its clock through the first of ``TRIM_SKEW_CELLS`` (``buf_2``, ``buf_1``, ``dlygate4sd1_1``)
+   that brings its setup to the margin while its hold, the setup of its own paths and the skew limit
+   hold. The registers that fail are among the earliest sinks of the tree, so a later clock does not
+   widen the skew.
+
+The changed nets and the row neighbours of the new cells are routed again, and the block is extracted in
+a session of its own, since reading the new SPEF back in the editing session stopped OpenROAD with a
+double free. Edits to the data paths alone came out worse once routed: in trial ``trim-2``, taking every
+rebuffer cell on the failing paths out put their loads back on weak gates, and ``buf_4`` cells in place of
+``buf_1`` and ``buf_2`` were slower at those loads (-0.217 ns). On ``signoff-22`` the stage ended at
++0.081 ns of setup, +0.116 ns of hold and 0.570 ns of derated sample skew (record "The trim stage: the last setup misses and the sample skew of the new RTL").
 
 Routing again on a routed block needs the router to read the block's wires back, and this OpenROAD
 release's reader misreads two forms that its own writer leaves in the database: a turn into a point with

@@ -1,83 +1,101 @@
 # kamacite-ssw
 
-![Routed layout of release 1.2, run signoff-18](runs/routed.png)
+![Routed layout of the main branch's build, run signoff-22](runs/routed.png)
 
-Release 1.2 of `kamacite_ssw`, the self-servo-write engine of a disk drive's servo companion chip, is the
-build of run `signoff-18` at commit `0bc533c`, in the IHP SG13G2 PDK, with a 133 MHz sample clock, a
-write clock of up to 125 MHz and twelve single-port SRAM macros. It was built from a clean checkout and an
-empty build folder in one `make signoff`; its release run ends in `SIGNOFF PASS`, and every own check passes on it (section "Release 1.2").
+`kamacite_ssw` is the self-servo-write engine of a disk drive's servo companion chip, in the IHP SG13G2
+PDK, with a 133 MHz sample clock, a write clock of up to 125 MHz and twelve single-port SRAM macros. The
+main branch's build is run `signoff-22` at commit `13fc9c6` for every flow stage (section "Build
+signoff-22"). Its write-phase loop converts each step into write clocks, so the loop locks at any write
+clock up to 125 MHz (release 1.2's never locked below about 66 MHz), and its write clock's trunk carries
+the trunk rule. Sign-off ends in `SIGNOFF PASS` in `make signoff` and in the release run `release-8`.
 
-The main branch has moved past release 1.2 and has no signed-off build (section "After release 1.2").
-Its write-phase loop converts each step into write clocks, so the loop locks at any write clock up to
-125 MHz (release 1.2's never locked below about 66 MHz), and its write clock's trunk carries the trunk rule
-(release 1.2's did not). Its layout run, `signoff-21`, stopped in the repair stage, and its RTL misses the
-53% starting utilization at the frozen outline; both stand in `signoff/pending`.
+The build is not signed off in full. Two of the project's own targets are missed and stand in
+`signoff/pending`: the starting utilization (54.58% against 53% +/- 1.0, since the conversion grew the
+netlist at the frozen outline) and the supply grid's electromigration target (one VSS Metal1 rail piece
+of 370,978 at 101.1% of its limit), so `make signoff` ends with "own checks failed". `signoff-22` took
+synthesis to the repair stage from `signoff-21`'s build folder, whose stamps matched, and has not been
+built from an empty folder. Release 1.2 (`signoff-18`, commit `0bc533c`) stays the last build that was
+signed off in full (section "Release 1.2").
 
 ## Targets and results
 
-Every figure is of `signoff-18` unless another run is named (`runs/index.rst`, record "Release 1.2 on the
-new grid: one clean make signoff"). Timing is at the slow corner with 5% derates and the specification's
-uncertainties, except hold, whose worst case is at the fast corner. `release-7` is the release run on the
-same build.
+Every figure is of `signoff-22` unless another run is named (`runs/index.rst`, record "The trim stage:
+the last setup misses and the sample skew of the new RTL"). Timing is at the slow corner with 5% derates
+and the specification's uncertainties, except hold, whose worst case is at the fast corner. `release-8`
+is the release run on the same build.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 58,337 counted by sign-off at `LANES` = 2 | `release-7` | met |
-| Starting utilization | 53% | 53.39% | `signoff-18` | met |
-| Core outline | 1.4:1 wide; die at most 3,477,000 um2 | 2,177.76 x 1,557.36 um, 1.398:1; die 3,476,783 um2 | `signoff-5`, `release-7` | met |
-| Pin-to-result latency | at most 24 cycles | 23 cycles | `release-7` (bench) | met |
-| Wedge throughput, sustained write pass | 100% | 100% | `release-7` (bench) | met |
-| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `release-7` (bench) | met |
-| Line and branch coverage | 90% each | 97.90% / 96.39% | `release-7` | met |
-| Mutants caught | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | `release-7` | met |
-| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `release-7` | met |
-| Router violations | none | 0 after the route and after each repair round | `signoff-18` | met |
-| Antenna ratio | 200 | none over (`antenna` passes; the patch stage's own check finds none) | `signoff-18`, `release-7` | met |
-| LVS | clean | clean | `release-7` | met |
-| Setup and hold after routing, both modes, every corner | no violation | setup +0.070 ns (`func`, slow, `u_lane.done` of lane 1 to `u_burst_demod.handoff_q[9]`); hold +0.079 ns (`func`, fast) | `release-7` | met |
-| Map reads, slow corner | +0.15 ns (plan) | +1.036 ns (TM macro to pin register), +1.228 ns (RM), +2.766 ns and +2.901 ns (bank mux into the read registers); `scripts/map_read_slack.tcl` on sign-off's parasitics | `signoff-18` | met |
-| Slew and capacitance | Liberty limits | no pin over; worst slew 0.584 ns at a TM macro's `A_DIN[4]` against 0.595 ns | `release-7` | met |
-| Sign-off routing check | clean | clean | `release-7` | met |
-| DRC | clean | clean; density not checked | `release-7`, `signoff-18` | met |
-| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 2.065 to 2.615 / 1.698 to 1.927 ns (extracted, with the 5% derates) | `signoff-18` | met |
-| Skew per domain, SRAM clock pins included | 0.6 ns | 0.550 / 0.230 ns with the 5% derates; 0.316 / 0.049 ns latest minus earliest sink without them (`signoff-17`: 0.586 ns; `signoff-14`, before the detour step: 0.726 ns) | `signoff-18` | met |
-| Clock slew | 150 ps | worst 72.7 ps (`clocks` passes) | `release-7` | met |
-| Static IR drop at 1.25 times peak | 2% per rail | 0.326% VDD, 0.352% VSS (`make check-power-grid`) | `signoff-18` | met |
-| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | Metal1 rails at up to 87.3% (VDD) and 94.2% (VSS) of it, none over; every other layer and via within 24.4% (`signoff-17`, on the earlier grid: 118.9% and 119.6%) | `signoff-18` | met |
-| Clock trunks on the widened rule, current under the same limit | same limit | sample trunk: every piece on the trunk rule, five Metal2 pin-access pieces widened with their spacing kept, at most 17.4% of the limit (`make check-clock-trunk-current`); write trunk (`clk_w` and the eight delay buffers' nets): no trunk rule in release 1.2, and the check did not read it | `signoff-18` | not met (write trunk) |
-| CI time | 20 minutes | 11 min 43 s beside the own checks of a build (`ci-17`: 8 min 4 s) | `ci-18` | met |
+| Cells (`logic_cells`, planned 31,000) | at most 93,000 (1.5 x 62,000) | 61,158 counted by sign-off at `LANES` = 2 | `release-8` | met |
+| Starting utilization | 53% | 54.58% | `signoff-21` (whose placement `signoff-22` took), `ci-23` | not met (listed) |
+| Core outline | 1.4:1 wide; die at most 3,477,000 um2 | 2,177.28 x 1,557.36 um, 1.398:1; die 3,476,783 um2 | `release-8` | met |
+| Pin-to-result latency | at most 24 cycles | 23 cycles | `release-8` (bench) | met |
+| Wedge throughput, sustained write pass | 100% | 100% | `release-8` (bench) | met |
+| Runout residual, revolutions 6 to 8 | at most 2.0% of track pitch | 0.391% | `release-8` (bench) | met |
+| Line and branch coverage | 90% each | 97.93% / 96.36% | `release-8` | met |
+| Mutants caught | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | `release-8` | met |
+| RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `release-8` | met |
+| Router violations | none | 0 after the route, after each repair round and after the trim stage | `signoff-21`, `signoff-22` | met |
+| Antenna ratio | 200 | none over (`antenna` passes; the patch stage's own check finds none) | `signoff-22`, `release-8` | met |
+| LVS | clean | clean | `release-8` | met |
+| Setup and hold after routing, both modes, every corner | no violation | setup +0.081 ns (`func`, slow, `write_phase`'s `correction_cycles[2]` to `partial[0][19]`); hold +0.116 ns (`func`, fast, a sine-table input) | `release-8` | met |
+| Map reads, slow corner | +0.15 ns (plan) | +1.064 ns (TM macro to pin register), +1.200 ns (RM), +2.433 ns and +1.793 ns (bank mux into the read registers); `scripts/map_read_slack.tcl` on sign-off's parasitics | `mapread-22` | met |
+| Slew and capacitance | Liberty limits | no pin over; worst slew 0.571 ns at an RM macro's `A_ADDR[7]` against 0.595 ns | `release-8` | met |
+| Sign-off routing check | clean | clean | `release-8` | met |
+| DRC | clean | clean with the kit's extra rules (`make signoff`'s run) and without them (`release-8`); density not checked | `signoff-22`, `release-8` | met |
+| Insertion delay, sample / write clock | 3.0 / 2.7 ns | 1.984 to 2.554 / 1.691 to 1.921 ns (extracted, with the 5% derates) | `signoff-22` | met |
+| Skew per domain, SRAM clock pins included | 0.6 ns | 0.570 / 0.231 ns with the 5% derates; 0.344 / 0.050 ns latest minus earliest sink without them (0.604 ns before the trim stage) | `signoff-22` | met |
+| Clock slew | 150 ps | worst 74.1 ps (`clocks` passes) | `release-8` | met |
+| Static IR drop at 1.25 times peak | 2% per rail | 0.370% VDD, 0.514% VSS (`make check-power-grid`) | `signoff-22` | met |
+| Grid EM at 1.25 times peak power | 0.42 of the LEF DC limit | one VSS Metal1 rail piece at 101.1% of it, 1 of 370,978; VDD Metal1 within 67.6%, every other layer and via within 34.4% | `signoff-22` | not met (listed) |
+| Clock trunks on the widened rule, current under the same limit | same limit | every piece of both trunks on the trunk rule or widened by the patch stage, but for one 0.5 um Metal2 pin piece of `clk_sample_trunk_0` at default width (8.1% of its limit); at most 17.3% of the limit on the sample trunk and 3.6% on the write trunk (`make check-clock-trunk-current` passes) | `signoff-22` | met |
+| CI time | 20 minutes | 9 min 28 s on a clean clone with an empty home folder, beside the trim stage of a build | `ci-23` | met |
 
-The project's own checks on the same build (`make signoff`): every own check passes, and `make signoff` ends with "signoff: verdict PASS, own checks passed, views built": the floorplan check and the SRAM-pin check (12 macros, 2,004 pins, 0 failures) pass; the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-tree, power-grid and clock-trunk checks pass; every view is built and read back within 4.8 ps of sign-off in both modes at every corner. The same scripts run by hand on the build beside it (runs `skew-18`, `pg-18`, `own-18`, `views-18`) gave the same figures. Run by hand on the same build (runs `skew-18`, `pg-18`, `own-18`): the scan check shifts 9 chains (4,972 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575 cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown output in 1,245 checks; the clock-tree, power-grid and clock-trunk checks pass. Every view was built from the same build and read back (run `views-18`): within 4.8 ps of sign-off in both modes at every corner.
+The project's own checks on the same build (`make signoff`, which ends with "signoff: verdict PASS, own
+checks failed, views built"): the floorplan check passes with the starting utilization open from
+`signoff/pending`; the SRAM-pin check passes (12 macros, 2,004 pins, 0 failures); the scan check shifts 9
+chains (5,080 shifts) and reads every bit back; memory BIST ends in both domains after 28,235 and 2,575
+cycles with no fail flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state
+check finds no unknown output in 1,245 checks; the clock-tree and clock-trunk checks pass; the power-grid
+check fails on the one Metal1 piece above. Every view is built and read back within 5.9 ps of sign-off in
+both modes at every corner.
 
-## After release 1.2
+## Build signoff-22
 
-These commits follow release 1.2 on the main branch. None has a complete build yet.
+`signoff-22` is a clone of commit `13fc9c6` into which `signoff-21`'s build folder was copied. Its
+`8_eco.stamp` matched that commit's inputs, since commit `fb17bc0` put the repair stage back as it was at
+`e2b3d44`, so `make signoff` ran only the new trim stage, the patch and final stages, sign-off, the own
+checks and the views. Later commits change only records and documents. The record run `record-23`
+(`signoff run --only design,bench,size,placement,routing,power,slack,exceptions,constrained --record` on
+the same build) renewed `runs/signoff.csv` before it.
 
 - RTL (commits `a4409fc`, `66e00b2`): `write_phase` scales the step by `WRITE_CLOCKS / P`, which a divider
   keeps ready after each wedge tick (record "The write-phase step in write clocks and the write trunk").
   The bench's new `write_low` (the loop at 50 MHz) fails on release 1.2's loop and passes now, and run
-  `sweep-1` held lock at ten write clocks from 50 to 125 MHz. CI run `ci-21b` on commit `c9dccbd`: 11
-  passed (bench 17 of 17 items, coverage and mutants pass).
-- Flow (commit `a4409fc`): the tree stage gives the write clock's nets from `clk_w` to the tree's first
-  branch the `clock_trunk` rule, and the trunk-current check walks both trunks, each at its clock's rate.
-  On `signoff-21`'s route-stage database (run `trunk-21`) the write trunk is 9 nets of 71 pieces, at most
-  3.8% of the limit, with 11 Metal2 pin-access pieces still at default width, which the patch stage's trunk
-  widening takes up on a complete build; the sample trunk's 10 such pieces likewise. The full check on a
-  final database has not run.
-- Repair stage (commits `ce14f95` to `e2b3d44`): the resizer stops with RSZ-0074 on nets whose global
-  route does not reach every pin. A net that it names is now set `dont_touch` and the command runs again.
-- Not built through: `signoff-21` (a clean clone of `ce14f95`, the repair stage run again at `c9dccbd`)
-  reached the repair stage. After its route the block stood at -4.377 ns (TM bank-mux gates on long
-  routes) and after two repair rounds at -0.091 ns on 3 `sync_detect` endpoints; its third round kept two
-  nets out of the resizer and changed one cell, and its fourth stopped on more than 20 such nets. With
-  three rounds again (commit `e2b3d44`) the stage finished at -0.087 ns on 4 endpoints, hold +0.116 ns, no
-  slew or capacitance violator; the later stages and sign-off have not run on it.
-- Starting utilization: the conversion grew synthesis to 61,158 logic cells, 54.58% at the frozen outline
-  against 53% +/- 1.0 (CI run `ci-21`). The floorplan check lists it as open from `signoff/pending`.
+  `sweep-1` held lock at ten write clocks from 50 to 125 MHz.
+- Write trunk (commit `a4409fc`): the tree stage gives the write clock's nets from `clk_w` to the tree's
+  first branch the `clock_trunk` rule, and the trunk-current check walks both trunks, each at its clock's
+  rate. On the final block the write trunk's 9 nets are on the rule or widened, at most 3.6% of the limit.
+- Repair stage (commits `ce14f95` to `e2b3d44`): a net on which the resizer stops with RSZ-0074 is set
+  `dont_touch` and the command runs again. Three rounds took the block from -4.377 ns after the route to
+  -0.087 ns on 4 endpoints.
+- Trim stage (commits `812aaba` to `13fc9c6`, `make trim`): the leaves behind two detour buffers of the
+  global-route stage hang from the buffers' input nets again, three rebuffer cells that a buffer drives
+  are taken off the failing paths, and six registers under the setup margin take their clock through a
+  `sg13g2_buf_2`. Setup went from -0.087 to +0.081 ns and the derated sample skew from 0.604 to 0.570 ns.
+- Sign-off: `make signoff`'s own sign-off run ends in `SIGNOFF PASS kamacite_ssw: 29 passed; not
+  applicable: lock, frozen, rebuilt, levels, faults` (its clone did not stand beside the specification's
+  lock), with the kit's extra DRC rules run and the record check 18 of 18 against `record-23`. The release
+  run, `signoff run signoff/kamacite_ssw.toml --release` on the same build from a clone beside the
+  specification's lock (run `release-8`), ends in `SIGNOFF PASS kamacite_ssw: 30 passed; not applicable:
+  frozen, rebuilt, levels, faults`, with the lock compared (2 of 2 items) and the record check 18 of 18;
+  it notes that the kit's extra DRC rules are not run on a release of over 10,000 cells.
+- Open rows of `signoff/pending`: `start_utilization` and `grid_em`, the two missed targets above.
 
 ## Release 1.2
 
-Release 1.2 is commit `0bc533c` for every flow stage; later commits change only records and documents.
+Release 1.2 is commit `0bc533c` for every flow stage, and stays buildable from that commit with `make
+signoff`. Its figures stand in the record "Release 1.2 on the new grid: one clean make signoff".
 Its build is `signoff-18`: a clean clone of `0bc533c` with an empty build folder, taken through one `make
 signoff` from synthesis to the views. The commit changes the power grid from release 1.2's earlier build
 `signoff-17` (commit `dfff7db`): six fill pairs between two tapped pairs in place of three, and rail stacks
@@ -95,8 +113,7 @@ Every stage from the power grid on ran again on it.
 - Own checks: every own check passes in `make signoff` itself (the sample clock's skew 0.550 ns, Metal1
   electromigration at 94.2% of its limit at worst), which ends with "signoff: verdict PASS, own checks
   passed, views built". Every view was built and read back within 4.8 ps of sign-off.
-- Open rows of `signoff/pending` at release 1.2: none. The rows now open belong to the work after it
-  (section "After release 1.2").
+- Open rows of `signoff/pending` at release 1.2: none.
 
 To build every view of the release from a clean checkout: `make signoff` (or `make final` then `make
 views`). The views land in `build/kamacite_ssw/views`, and each is read back by the tool that would use it:
@@ -189,7 +206,8 @@ database, the floorplan and scan check (`make check-floorplan`), the SRAM-pin ch
 in `signoff/pending` as open and passes. On a
 clean clone with an empty home folder it took 8 min 57 s beside the placement of a clean build (run
 `ci-15`), 13 min 27 s beside a release run (run `ci-16`) and 11 min 43 s beside the own checks of a
-clean build (run `ci-18`), 11 steps passing, most of it in `make place` and the mutant runs.
+clean build (run `ci-18`) and 9 min 28 s beside the trim stage of a build (run `ci-23`), 11 steps passing, most of
+it in `make place` and the mutant runs.
 
 The flow stages run from the repository root and write to `build/kamacite_ssw/`:
 
@@ -203,7 +221,8 @@ The flow stages run from the repository root and write to `build/kamacite_ssw/`:
     make global-route   # global route, repair with incremental routing, 6_grt.odb
     make route          # detailed route, antenna repair, extraction and reports in both modes, 7_route.odb
     make eco            # rounds of repair on the extracted routed block, each routing only the changed nets, 8_eco.odb
-    make trim           # rebuffer cells off and small buffers sized up on the failing setup paths, 8_trim.odb
+    make trim           # late detour leaves hung higher, rebuffer cells behind buffers out, failing registers
+                        # clocked later through a delay cell, 8_trim.odb
     make patch          # a patch on each routed island under the minimum area, 9_patch.odb
     make final          # fill, overlapping TopVia1 arrays taken off, final.odb, the final netlist and final.gds
     make signoff        # everything above, then signoff run, every own check below and the views
@@ -286,7 +305,7 @@ divider keeps ready after each wedge tick, in a product pipelined over three sta
 ## Open items
 
 Every miss stands in `signoff/pending`, one row each with its figure and cause, those of the project's own
-scripts under keys without a colon, and the section "Release 1.2" above lists them. Beyond them:
+scripts under keys without a colon, and the section "Build signoff-22" above lists them. Beyond them:
 
 - The repair stage on the routed block (`make eco`) works around two misreadings of the router's own
   wires by writing every wire again before it routes (record "Repair on the routed block, made to
@@ -296,6 +315,13 @@ scripts under keys without a colon, and the section "Release 1.2" above lists th
 - The repair stage sets slow gates down at their load without timing the move first (the moved gate's
   nets have no wires until the round is routed), so a move can make a path worse; the next round's
   extraction judges it, and the last round's moves only the sign-off run.
+- The trim stage (`make trim`) chooses each skew cell and takes out rebuffer cells on the timer's figures
+  for nets that have no wires yet (the joined nets and the moved leaves' feed nets), so its choice is
+  judged only by the extraction after its route. It undoes the global-route stage's detour for leaves that
+  end up latest on the routed block, while the detour step still judges lateness on the first global
+  routes.
+- `signoff-22` took synthesis to the repair stage from `signoff-21`'s build folder on matching stamps; no
+  build of commit `13fc9c6` from an empty folder has run.
 - The first global route of `signoff-13` and `signoff-14` had no overflow; earlier builds overflowed at two
   places next to the macros' pins (141 gcells in `signoff-10`), and the detailed router cleared it.
 - The repair stage removes the buffers that the scan restitch leaves without a load (31 in `signoff-14`)
