@@ -164,4 +164,15 @@ utilization.
 CI run ``ci-23`` (a clean clone of ``63edecd`` with an empty home folder): 11 passed, 0 failed, in 9 min
 28 s.
 
+A cheaper conversion: ``synth-conv-1``
+-------------------------------------
+
+To win back starting utilization, the step product was tried as one 17 x 18 array over three cycles,
+captured at stage 7 under a three-cycle exception, with the divider's last ratio write held while stages
+5 and 6 read it and the divisor copy dropped (``tick_period`` holds the same value). The bench passed
+(17 of 17 items, ``write_low`` locked in wedge 11), and a side-by-side simulation against the pipelined
+unit matched in every cycle over 31 million cycles. Synthesis gave 60,610 logic cells and 1,036,151 um2
+against 61,158 and 1,048,603 um2, 12,450 um2 less, which with the 133 fewer scan flops comes to about
+54.16% at the frozen outline, still over 54.0%. It was not taken into the layout.
+
 What was not run: a build of ``13fc9c6`` from an empty build folder, and any repair of the Metal1 piece.
