@@ -162,7 +162,7 @@ stage's edits lie about 1 mm to the north. It stands in ``signoff/pending`` with
 utilization.
 
 CI run ``ci-23`` (a clean clone of ``63edecd`` with an empty home folder): 11 passed, 0 failed, in 9 min
-28 s.
+28 s. ``ci-24`` on ``08658d4``, the records' commit: 11 passed, 0 failed, in 8 min 38 s.
 
 A cheaper conversion: ``synth-conv-1``
 -------------------------------------
