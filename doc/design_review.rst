@@ -276,5 +276,6 @@ test that shows the fix.
        carries 101.1% of the electromigration target at 1.25 times peak power, beside three of the sample
        tree's ``sg13g2_buf_16``.
      - Serious
-     - Open: listed in ``signoff/pending`` as ``grid_em``.
+     - Open: listed in ``signoff/pending`` as ``grid_em``. Moving ``clkbuf_leaf_433`` off that rail found
+       no free sites near it (trial ``rails-1``).
      - ``make check-power-grid`` on ``signoff-22`` (fails on that piece)

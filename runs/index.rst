@@ -503,7 +503,7 @@ Records
   verification document).
 * ``signoff_22.rst``: the trim stage, which takes the new RTL's last setup misses and the sample skew
   within their limits, and the build through sign-off (runs ``trim-1`` to ``trim-3``, ``record-22``,
-  ``record-23``, ``signoff-22``, ``release-8``, ``mapread-22``, ``ci-23``, ``ci-24``, ``synth-conv-1``).
+  ``record-23``, ``signoff-22``, ``release-8``, ``mapread-22``, ``ci-23``, ``ci-24``, ``synth-conv-1``, ``rails-1``, ``free-22``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of

@@ -158,8 +158,10 @@ SPEF (run ``mapread-22``) read +1.064 ns from the TM macros and +1.200 ns from t
 The Metal1 piece over the limit feeds the VSS rail stack at x 1069 in the south channel. Its row holds
 three ``sg13g2_buf_16`` of the sample tree within 35 um (``clkbuf_6_3_0``, ``clkbuf_leaf_433`` and
 ``clkbuf_7_3__f`` of branch 2), and the workload's power rose by 4.3% with the conversion. The trim
-stage's edits lie about 1 mm to the north. It stands in ``signoff/pending`` with the starting
-utilization.
+stage's edits lie about 1 mm to the north. Trial ``rails-1`` moved ``clkbuf_leaf_433``, 9 um west of
+the stack on that rail, one row up inside the trim stage, and stopped: that row has no free sites within
+96 um of it, and probe ``free-22`` on the repaired block found free sites in the rows within four of it
+only near x 1007.5 and 1138.6 um. The piece stands in ``signoff/pending`` with the starting utilization.
 
 CI run ``ci-23`` (a clean clone of ``63edecd`` with an empty home folder): 11 passed, 0 failed, in 9 min
 28 s. ``ci-24`` on ``08658d4``, the records' commit: 11 passed, 0 failed, in 8 min 38 s.
@@ -175,4 +177,5 @@ unit matched in every cycle over 31 million cycles. Synthesis gave 60,610 logic 
 against 61,158 and 1,048,603 um2, 12,450 um2 less, which with the 133 fewer scan flops comes to about
 54.16% at the frozen outline, still over 54.0%. It was not taken into the layout.
 
-What was not run: a build of ``13fc9c6`` from an empty build folder, and any repair of the Metal1 piece.
+What was not run: a build of ``13fc9c6`` from an empty build folder, and any repair of the Metal1 piece
+that reached a route.
