@@ -167,7 +167,7 @@ CI run ``ci-23`` (a clean clone of ``63edecd`` with an empty home folder): 11 pa
 28 s. ``ci-24`` on ``08658d4``, the records' commit: 11 passed, 0 failed, in 8 min 38 s.
 
 A cheaper conversion: ``synth-conv-1``
--------------------------------------
+--------------------------------------
 
 To win back starting utilization, the step product was tried as one 17 x 18 array over three cycles,
 captured at stage 7 under a three-cycle exception, with the divider's last ratio write held while stages
