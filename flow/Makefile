@@ -22,7 +22,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-COMMON := flow/scripts/common.tcl flow/scripts/layer_rc.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+COMMON := flow/scripts/common.tcl flow/scripts/sram_diodes.tcl flow/scripts/layer_rc.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 SDC := $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl
 
 .PHONY: synth floorplan pdn place flow-ci check-floorplan FORCE
@@ -66,7 +66,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.stamp
 
 # Placement
 $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(COMMON) $(SDC),ROUTING_LAYERS PLACE_DENSITY PLACE_PAD SETUP_MARGIN SRAM_PIN_BUFFER SCAN_CHAINS_SAMPLE SCAN_CHAINS_WRITE SCAN_NOT_LAST)
+	$(call stamp,$(BUILD_DIR)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(COMMON) $(SDC),ROUTING_LAYERS PLACE_DENSITY PLACE_PAD SETUP_MARGIN SRAM_PIN_BUFFER SRAM_DIODE_REACH SRAM_DIODE_CHECK SCAN_CHAINS_SAMPLE SCAN_CHAINS_WRITE SCAN_NOT_LAST)
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.stamp
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOGS)/4_place.log
@@ -132,7 +132,7 @@ $(BUILD_DIR)/7_route.shift: $(BUILD_DIR)/7_route.odb flow/scripts/route_shift.tc
 
 # Minimum-area patches on the repaired block
 $(BUILD_DIR)/9_patch.stamp: $(BUILD_DIR)/8_trim.odb FORCE
-	$(call stamp,$(BUILD_DIR)/8_trim.odb flow/scripts/patch.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py flow/scripts/trunk_widen.py scripts/clock_trunk_current.py $(COMMON),PATCH_LAYERS)
+	$(call stamp,$(BUILD_DIR)/8_trim.odb flow/scripts/patch.tcl flow/scripts/min_area.tcl flow/scripts/min_area.py flow/scripts/trunk_widen.py scripts/clock_trunk_current.py $(COMMON),PATCH_LAYERS SRAM_DIODE_CHECK)
 
 $(BUILD_DIR)/9_patch.odb: $(BUILD_DIR)/9_patch.stamp
 	$(OPENROAD) flow/scripts/patch.tcl 2>&1 | tee $(LOGS)/9_patch.log
@@ -146,9 +146,10 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds &: $(BUILD_DIR)/final.stamp
 	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 # Sign-off
-# The machine's signoff command judges the routed block. The project's own
-# checks run after it, whatever its verdict, and the target fails unless the
-# verdict is SIGNOFF PASS and every own check passes.
+# The machine's signoff command judges the routed block. The GDS antenna
+# check runs beside it and the project's other own checks after it, whatever
+# its verdict, and the target fails unless the verdict is SIGNOFF PASS and
+# every own check passes.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 SPEF ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow*.spef))
 OWN_CHECKS := check-floorplan check-sram-pins check-scan check-bist check-bist-stuck check-xstate check-clock-tree \
@@ -156,10 +157,15 @@ OWN_CHECKS := check-floorplan check-sram-pins check-scan check-bist check-bist-s
 
 signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOGS)
-	signoff run signoff/kamacite_ssw.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log ; \
+	rm -f $(LOGS)/check_antenna_gds.status
+	( $(MAKE) --no-print-directory -f flow/Makefile check-antenna-gds > /dev/null 2>&1 ; \
+	  echo $$? > $(LOGS)/check_antenna_gds.status ) & antenna=$$! ; \
+	  signoff run signoff/kamacite_ssw.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log ; \
 	  grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log ; verdict=$$? ; \
 	  $(MAKE) --no-print-directory -k -f flow/Makefile $(OWN_CHECKS) CHECK_DB=$(BUILD_DIR)/final.odb \
 	    SIGNOFF_OUT=$(SIGNOFF_OUT) ; own=$$? ; \
+	  wait $$antenna ; cat $(LOGS)/check_antenna_gds.log ; \
+	  [ "$$(cat $(LOGS)/check_antenna_gds.status 2>/dev/null)" = 0 ] || own=1 ; \
 	  $(MAKE) --no-print-directory -f flow/Makefile views ; views=$$? ; \
 	  echo "signoff: verdict $$(grep -E '^SIGNOFF ' $(LOGS)/signoff.log | tail -1 | cut -d' ' -f2), own checks $$([ $$own -eq 0 ] && echo passed || echo failed), views $$([ $$views -eq 0 ] && echo built || echo failed)" ; \
 	  [ $$verdict -eq 0 ] && [ $$own -eq 0 ] && [ $$views -eq 0 ]
@@ -199,6 +205,23 @@ test-trunk-widen:
 .PHONY: test-patch-antenna
 test-patch-antenna:
 	tests/patch_antenna/run.sh
+
+# The SRAM pin diodes and their check on a one-SRAM block, good and with faults
+.PHONY: test-sram-diodes
+test-sram-diodes:
+	tests/sram_diodes/run.sh
+
+# Antenna ratios on the GDS with the gates and metal inside the macros
+# (scripts/check_antenna_gds.sh); it runs for about half an hour or more on
+# the block, so make signoff starts it beside its sign-off run
+.PHONY: check-antenna-gds test-antenna-gds
+check-antenna-gds:
+	@mkdir -p $(LOGS)
+	scripts/check_antenna_gds.sh $(or $(GDS),$(BUILD_DIR)/final.gds) $(DESIGN_NAME) $(BUILD_DIR)/antenna_gds 2>&1 \
+	  | tee $(LOGS)/check_antenna_gds.log
+
+test-antenna-gds:
+	tests/antenna_gds/run.sh
 
 # Own checks
 

@@ -86,6 +86,13 @@ export PLACE_PAD        = 1
 export SETUP_MARGIN     = 0.0
 # One buffer at each SRAM output pin
 export SRAM_PIN_BUFFER  = sg13g2_buf_4
+# One antenna diode at each SRAM input and beside each gate on an SRAM output:
+# the search reaches this far (row distance plus centre distance, um) ...
+export SRAM_DIODE_REACH = 30.0
+# ... and a pin whose nearest diode on its net lies further than this (centre
+# to centre, um) fails the place and patch stages; it covers the keep-out,
+# the search reach and the cells' half sizes
+export SRAM_DIODE_CHECK = 50.0
 
 # Clock tree
 export FAST_LIB         = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib

@@ -1,6 +1,7 @@
 # Shared setup for the OpenROAD stages
 
 set_thread_count $::env(THREADS)
+source flow/scripts/sram_diodes.tcl
 set out $::env(BUILD_DIR)
 file mkdir $out/reports
 

@@ -609,6 +609,9 @@ check_placement -verbose
 estimate_parasitics -placement
 check_endpoints
 
+# The SRAM clock pins hang on nets of their own now: their diodes follow
+sram_diodes_follow cts
+
 # Report
 report_insertion repaired
 report_arrival_spread repaired clk_sample

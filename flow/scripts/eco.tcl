@@ -721,6 +721,7 @@ proc eco_round {round} {
 
     # Route the changed nets globally
     file delete $congestion_report
+    sram_diodes_follow eco
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
     if {[file exists $congestion_report]} {
         file rename -force $congestion_report $out/reports/8_eco_congestion_$round.rpt

@@ -35,6 +35,7 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 # final report's name is given here and the first route's copy is moved aside.
 set congestion_report $out/reports/6_grt_congestion.rpt
 file delete $congestion_report
+sram_diodes_follow grt
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
     -congestion_report_file $congestion_report
 if {[file exists $congestion_report]} {
@@ -198,6 +199,7 @@ set detour_hung [hang_detour_leaves clk_sample $::env(CLOCK_DETOUR_LATE)]
 puts "grt: $detour_hung late sample leaf buffers fed anew"
 connect_supplies
 detailed_placement
+sram_diodes_follow grt
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_arrival_spread detours clk_sample
@@ -213,6 +215,7 @@ check_placement
 # stopped with GRT-0232 (clean build of commit e7da2ea). The report names what
 # is left.
 file delete $congestion_report
+sram_diodes_follow grt
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_insertion routed

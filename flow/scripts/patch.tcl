@@ -45,3 +45,8 @@ if {$violations > 0} {
     error "patch: $violations nets over their antenna ratio after the patches: $antenna_nets"
 }
 puts "patch: no antenna violation on the patched block"
+
+# Check the diodes at the SRAM pins
+# Every SRAM input, and every gate on an SRAM output's net, must still have
+# its diode on its net and beside it after every repair and ECO step.
+require_sram_diodes patch $::env(SRAM_DIODE_CHECK)

@@ -210,6 +210,15 @@ foreach buffer $pin_buffers {
 }
 puts "place: [llength $pin_buffers] SRAM output buffers"
 
+# Antenna diodes at the SRAM pins and beside the pin buffers
+# The strict antenna rule on the GDS, which sees the gates and metal inside
+# the macros, found two SRAM address nets over the ratio in build signoff-23
+# (238 on Metal3 and 221 on Metal4, against 200). Every SRAM input and every
+# pin buffer gets a diode of its own (flow/scripts/sram_diodes.tcl), fixed
+# like the pin buffers, so that no later route can move the fault to another
+# net.
+place_sram_diodes $::env(MACRO_HALO) $::env(SRAM_DIODE_REACH)
+
 # Place each channel's read logic by its drivers
 # A cell of the bank mux, the read registers and the BIST compare is put at
 # the mean position of the cells in the cone that drive it, level by level
@@ -329,11 +338,13 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # about 2,000 buffers on the critical cones the first pass ran for over 20
 # minutes without finishing an endpoint. The same holds in later stages.
 repair_setup $::env(SETUP_MARGIN) 70
+sram_diodes_follow place
 report_clocks placed_before_legalize
 
 # Legalize
 detailed_placement
 check_placement -verbose
+require_sram_diodes place $::env(SRAM_DIODE_CHECK)
 estimate_parasitics -placement
 check_endpoints
 

@@ -18,6 +18,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_slack shift_repaired scan_clk
+sram_diodes_follow shift
 
 write_db $out/5_shift.odb
 puts "shift: wrote $out/5_shift.odb"

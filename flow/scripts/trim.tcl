@@ -280,6 +280,7 @@ foreach name [dict keys $changed_nets] {
     }
 }
 puts "trim: [dict size $changed_nets] nets to route again"
+sram_diodes_follow trim
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/8_trim_congestion.rpt
 route_detailed 8_trim
 foreach name [dict keys $changed_nets] {

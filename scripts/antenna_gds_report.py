@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Read the marker database of the strict antenna deck and judge it.
+
+Every rule of the deck must have written its category: the gate-poly and
+contact rules (Ant.a, Ant.c), the cumulative metal rules on each metal
+layer (Ant.b and Ant.e, Metal1 to TopMetal2) and the cumulative via rules
+on each via layer (Ant.d and Ant.f, Via1 to TopVia2). A missing category,
+an unreadable file or any marker fails. The report lists the markers of
+each category with the centre of each marker's box in um.
+"""
+import argparse
+import sys
+import xml.etree.ElementTree as ET
+
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+EXPECTED = (["Ant.a", "Ant.c"] + [f"Ant.{r}_{m}" for r in "be" for m in METALS]
+            + [f"Ant.{r}_{v}" for r in "df" for v in VIAS])
+
+
+def centre(value):
+    """Centre of a marker's polygon or box text, or None."""
+    text = value.split(":", 1)[-1].strip().strip("()")
+    numbers = []
+    for pair in text.replace(";", " ").split():
+        for part in pair.split(","):
+            try:
+                numbers.append(float(part.strip("()")))
+            except ValueError:
+                pass
+    if len(numbers) < 2:
+        return None
+    xs, ys = numbers[0::2], numbers[1::2]
+    return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("lyrdb")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+    try:
+        root = ET.parse(args.lyrdb).getroot()
+    except (OSError, ET.ParseError) as error:
+        print(f"check_antenna_gds: FAIL cannot read {args.lyrdb}: {error}")
+        return 1
+    categories = [c.findtext("name", "").strip("'") for c in root.iter("category")]
+    missing = [name for name in EXPECTED if name not in categories]
+    counts = {name: 0 for name in categories}
+    places = {name: [] for name in categories}
+    for item in root.iter("item"):
+        name = item.findtext("category", "").strip("'")
+        if name not in counts:
+            print(f"check_antenna_gds: FAIL marker in unknown category {name!r}")
+            return 1
+        counts[name] += 1
+        value = item.find("values/value")
+        places[name].append(centre(value.text) if value is not None and value.text else None)
+    total = sum(counts.values())
+    with open(args.report, "w") as report:
+        report.write(f"# strict antenna deck on the GDS: {total} markers in {len(categories)} categories\n")
+        for name in categories:
+            report.write(f"{name} {counts[name]}\n")
+            for place in places[name]:
+                report.write("  at " + ("unknown" if place is None else f"{place[0]:.2f} {place[1]:.2f}") + "\n")
+    for name in categories:
+        if counts[name]:
+            shown = ", ".join("unknown" if p is None else f"({p[0]:.2f}, {p[1]:.2f})" for p in places[name][:10])
+            print(f"check_antenna_gds: {name}: {counts[name]} markers at {shown}")
+    if missing:
+        print(f"check_antenna_gds: FAIL the deck wrote no category for {', '.join(missing)}")
+        return 1
+    if total:
+        print(f"check_antenna_gds: FAIL {total} antenna markers, see {args.report}")
+        return 1
+    print(f"check_antenna_gds: passed, no marker in {len(categories)} categories")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

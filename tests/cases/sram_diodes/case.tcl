@@ -1,0 +1,110 @@
+# The SRAM pin diodes on a one-SRAM block: inserted, checked, and checked
+# again after three faults that the check must find
+source flow/scripts/sram_diodes.tcl
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef [lindex $::env(MACRO_LEFS) end]
+read_liberty $::env(SLOW_LIB)
+read_liberty [lindex $::env(MACRO_SLOW_LIBS) end]
+read_verilog tests/cases/sram_diodes/block.v
+link_design diode_case
+
+# A 400 x 300 um block with the SRAM at (80, 100) and a 10 um keep-out
+initialize_floorplan -die_area {0 0 400 300} -core_area {10 10 390 290} -site CoreSite
+make_tracks
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro [$block findInst u_macro]
+$macro setLocation [expr {80 * $dbu}] [expr {100 * $dbu}]
+$macro setPlacementStatus LOCKED
+cut_rows -halo_width_x 10 -halo_width_y 10
+odb::dbNet_create $block VDD
+odb::dbNet_create $block VSS
+[$block findNet VDD] setSpecial
+[$block findNet VSS] setSpecial
+
+# The input buffers in a corner; each output's buffer in the first row below
+# the keep-out under its pin, fixed, as the place stage puts them
+set row_y {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= 90 * $dbu && ($row_y eq {} || [$box yMin] > $row_y)} {
+        set row_y [$box yMin]
+    }
+}
+set core [$block getCoreArea]
+set x [expr {[$core xMin] + 20 * 480}]
+foreach name {u_addr_0 u_addr_1 u_addr_2 u_addr_3 u_clk u_men} {
+    set inst [$block findInst $name]
+    $inst setLocation $x [expr {[$core yMin] + 2 * 3780}]
+    $inst setPlacementStatus PLACED
+    incr x [expr {8 * 480}]
+}
+foreach {name pin} {u_out_0 A_DOUT[0] u_out_1 A_DOUT[1]} {
+    set inst [$block findInst $name]
+    set pin_x [[[$macro findITerm $pin] getBBox] xCenter]
+    set x [expr {(($pin_x - [$core xMin]) / 480) * 480 + [$core xMin]}]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+}
+
+set failures 0
+proc expect {what pass body} {
+    set failed [catch {uplevel 1 $body} message]
+    if {$failed == !$pass} {
+        puts "sram_diodes: ok   $what[expr {$failed ? ": $message" : ""}]"
+    } else {
+        puts "sram_diodes: FAIL $what ([expr {$failed ? "stopped: $message" : "passed"}])"
+        incr ::failures
+    }
+}
+
+# Before insertion every pin misses its diode
+expect "block without diodes stops" 0 { require_sram_diodes case 50 }
+set count [place_sram_diodes 10 30]
+# Ten inputs with a net (four buffered, four from ports, clock, enable) and
+# the two output buffers
+expect "12 diodes inserted" 1 { if {$count != 12} { error "$count diodes" } }
+expect "diodes beside every pin pass" 1 { require_sram_diodes case 50 }
+check_placement -verbose
+
+# Fault 1: a diode taken off its net
+set diode [$block findInst sram_diode_0]
+set net [[$diode findITerm A] getNet]
+[$diode findITerm A] disconnect
+expect "a pin whose diode left its net stops" 0 { require_sram_diodes case 50 }
+[$diode findITerm A] connect $net
+expect "the diode back on its net passes" 1 { require_sram_diodes case 50 }
+
+# Fault 2: a diode moved 120 um away
+lassign [$diode getLocation] dx dy
+$diode setPlacementStatus PLACED
+$diode setLocation [expr {$dx + 120 * $dbu}] $dy
+expect "a diode 120 um from its pin stops" 0 { require_sram_diodes case 50 }
+$diode setLocation $dx $dy
+$diode setPlacementStatus FIRM
+
+# Fault 3: an input buffered at its pin, as the eco stage does, leaves its
+# diode on the buffer's input; the diode must then follow the pin
+set pin [$macro findITerm {A_ADDR[0]}]
+set old [$pin getNet]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] pin_buffer]
+set new [odb::dbNet_create $block pin_buffer_net]
+$pin disconnect
+$pin connect $new
+[$buffer findITerm A] connect $old
+[$buffer findITerm X] connect $new
+$buffer setLocation [expr {[[$pin getBBox] xCenter]}] [expr {$row_y - 2 * 3780}]
+$buffer setPlacementStatus PLACED
+expect "a buffered pin whose diode stayed behind stops" 0 { require_sram_diodes case 50 }
+expect "one diode follows the pin" 1 {
+    set moved [sram_diodes_follow case]
+    if {$moved != 1} { error "$moved moved" }
+}
+expect "the buffered pin with its diode passes" 1 { require_sram_diodes case 50 }
+
+if {$failures} {
+    puts "sram_diodes: FAIL $failures checks"
+    exit 1
+}
+puts "sram_diodes: passed"
