@@ -6,7 +6,8 @@ contact rules (Ant.a, Ant.c), the cumulative metal rules on each metal
 layer (Ant.b and Ant.e, Metal1 to TopMetal2) and the cumulative via rules
 on each via layer (Ant.d and Ant.f, Via1 to TopVia2). A missing category,
 an unreadable file or any marker fails. The report lists the markers of
-each category with the centre of each marker's box in um.
+each category with the centre of each marker's gate in um and the ratio
+that the rule judged.
 """
 import argparse
 import sys
@@ -16,6 +17,30 @@ METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 EXPECTED = (["Ant.a", "Ant.c"] + [f"Ant.{r}_{m}" for r in "be" for m in METALS]
             + [f"Ant.{r}_{v}" for r in "df" for v in VIAS])
+# The deck's name for the cumulative ratio that each metal and via rule judges
+METAL_SUMS = ["m1_ratio", "sum_m1_m2", "sum_m1_m3", "sum_m1_m4", "sum_m1_m5", "sum_m1_tm1", "sum_m1_tm2"]
+VIA_SUMS = ["sum_v1", "sum_v1_v2", "sum_v1_v3", "sum_v1_v4", "sum_v1_tv1", "sum_v1_tv2"]
+RATIO_OF = {f"Ant.{r}_{m}": name for r in "be" for m, name in zip(METALS, METAL_SUMS)}
+RATIO_OF.update({f"Ant.{r}_{v}": name for r in "df" for v, name in zip(VIAS, VIA_SUMS)})
+
+
+def ratio(item, category):
+    """The judged ratio that a marker carries, or None."""
+    wanted = RATIO_OF.get(category)
+    for value in item.findall("values/value"):
+        text = value.text or ""
+        if wanted and text.startswith(f"[#{wanted}] float:"):
+            try:
+                return float(text.split(":", 1)[1])
+            except ValueError:
+                return None
+    return None
+
+
+def where(place, value):
+    """A marker's centre and ratio as text."""
+    text = "unknown" if place is None else f"({place[0]:.2f}, {place[1]:.2f})"
+    return text if value is None else f"{text} ratio {value:.1f}"
 
 
 def centre(value):
@@ -55,17 +80,18 @@ def main():
             return 1
         counts[name] += 1
         value = item.find("values/value")
-        places[name].append(centre(value.text) if value is not None and value.text else None)
+        place = centre(value.text) if value is not None and value.text else None
+        places[name].append(where(place, ratio(item, name)))
     total = sum(counts.values())
     with open(args.report, "w") as report:
         report.write(f"# strict antenna deck on the GDS: {total} markers in {len(categories)} categories\n")
         for name in categories:
             report.write(f"{name} {counts[name]}\n")
             for place in places[name]:
-                report.write("  at " + ("unknown" if place is None else f"{place[0]:.2f} {place[1]:.2f}") + "\n")
+                report.write(f"  at {place}\n")
     for name in categories:
         if counts[name]:
-            shown = ", ".join("unknown" if p is None else f"({p[0]:.2f}, {p[1]:.2f})" for p in places[name][:10])
+            shown = ", ".join(places[name][:10])
             print(f"check_antenna_gds: {name}: {counts[name]} markers at {shown}")
     if missing:
         print(f"check_antenna_gds: FAIL the deck wrote no category for {', '.join(missing)}")
