@@ -191,6 +191,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held out of the tree"
+# Their diodes leave the clock nets with them, since the trunks are walked as
+# nets of one load each; each diode follows its pin back at the end of the stage
+set held_diodes [sram_diodes_hold [lmap entry $sram_clocks {lindex $entry 0}]]
+puts "cts: $held_diodes SRAM clock pin diodes held out with their pins"
 
 # Build the trees below the branches
 # A clock gate's output gets a tree only when its net is listed too. The

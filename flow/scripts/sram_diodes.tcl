@@ -205,6 +205,32 @@ proc sram_diode_guarded {block inst} {
     return [$guarded findITerm $pin_name]
 }
 
+# Take the diodes that guard any of the given pins off their nets, while a
+# step holds those pins out; sram_diodes_follow puts them back. Returns the
+# number taken off.
+proc sram_diodes_hold {iterms} {
+    set block [ord::get_db_block]
+    set held [dict create]
+    foreach iterm $iterms {
+        dict set held [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] 1
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_diode_master} continue
+        set property [odb::dbStringProperty_find $inst sram_diode_pin]
+        if {$property eq "NULL" || ![dict exists $held [$property getValue]]} continue
+        set pin [$inst findITerm A]
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $pin disconnect
+        $net setDoNotTouch $kept
+        incr count
+    }
+    return $count
+}
+
 # Put each diode back on the net of the pin it guards, after a step that
 # moved that pin to a new net. Returns the number moved.
 proc sram_diodes_follow {stage} {

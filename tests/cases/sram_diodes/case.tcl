@@ -103,6 +103,24 @@ expect "one diode follows the pin" 1 {
 }
 expect "the buffered pin with its diode passes" 1 { require_sram_diodes case 50 }
 
+# The tree stage holds the SRAM clock pins out with their diodes, then hangs
+# each pin on a net of its own; the diode must follow it there
+set clk [$macro findITerm A_CLK]
+$clk disconnect
+expect "one diode held out with the clock pin" 1 {
+    set held [sram_diodes_hold [list $clk]]
+    if {$held != 1} { error "$held held" }
+}
+expect "a clock pin with no net leaves its diode unchecked" 1 { require_sram_diodes case 50 }
+set own_clock [odb::dbNet_create $block sram_own_clock]
+$clk connect $own_clock
+expect "the clock pin on its own net without its diode stops" 0 { require_sram_diodes case 50 }
+expect "the held diode follows the clock pin" 1 {
+    set moved [sram_diodes_follow case]
+    if {$moved != 1} { error "$moved moved" }
+}
+expect "the clock pin with its diode passes" 1 { require_sram_diodes case 50 }
+
 if {$failures} {
     puts "sram_diodes: FAIL $failures checks"
     exit 1
