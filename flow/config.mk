@@ -44,7 +44,11 @@ export CORE_ASPECT      = 1.4
 # The frozen outline, kept whatever the synthesis gives
 export CORE_SIZE        = 2177.76 1557.36
 export CORE_MARGIN      = 10.0
-export MACRO_CHANNEL    = 60.0
+# Between facing macro rows: 60 um held the read logic until every SRAM pin
+# got its diode or tie cell in the first rows outside the keep-outs; two rows
+# more (67.56 um) took the first global route from 795 overflow to 1 (trials
+# signoff-24 and diode-3)
+export MACRO_CHANNEL    = 67.56
 export MACRO_GAP        = 1.92
 # Routing slot between macro columns and gap at the east edge, for the channels' nets
 export MACRO_SLOT       = 144.0

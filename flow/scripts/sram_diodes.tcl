@@ -8,7 +8,9 @@
 # macro's pin. Every SRAM input with a net therefore gets a diode in the
 # first free sites outside the macro's keep-out on the pin's side, and
 # every gate on an SRAM output's net (the pin buffer) gets one beside it in
-# its row. Each diode carries the pin it guards as the property
+# its row. A tied input has its own tie cell there instead: the tie's
+# output diffusion (0.30 and 0.39 um2) protects the gate as a diode's does,
+# and a diode beside it would take room that the channels lack. Each diode carries the pin it guards as the property
 # sram_diode_pin (a list of instance and pin names), so that it can follow
 # that pin to a new net when a later step buffers the pin or hangs it on
 # another clock net. The diodes are fixed in place but not kept from
@@ -114,9 +116,40 @@ proc sram_diode_add {block master iterm spot taken_name site_width index} {
     return $inst
 }
 
+# The tie cell that alone drives a tied SRAM input, or NULL
+proc sram_pin_tie {iterm} {
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
+# Move a tie cell to the spot, fixed, as the protection of the pin it drives
+proc sram_tie_add {tie iterm spot taken_name site_width} {
+    upvar $taken_name taken
+    lassign $spot x y orient
+    $tie setPlacementStatus PLACED
+    $tie setOrient $orient
+    $tie setLocation $x $y
+    $tie setPlacementStatus FIRM
+    odb::dbStringProperty_create $tie sram_diode_pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    for {set sx $x} {$sx < $x + [[$tie getMaster] getWidth]} {incr sx $site_width} {
+        dict set taken "$y,[expr {$sx / $site_width}]" 1
+    }
+}
+
 # Insert the diodes: one for each SRAM input with a net, in the first free
 # sites outside the keep-out on the pin's side, and one beside each gate on
-# an SRAM output's net. Returns the number inserted.
+# an SRAM output's net. A tied input whose tie cell drives it alone gets its
+# tie cell there instead, whose output diffusion protects the gate as a
+# diode does. Returns the number of diodes inserted.
 proc place_sram_diodes {halo_um reach_um} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::sram_diode_master]
@@ -130,6 +163,7 @@ proc place_sram_diodes {halo_um reach_um} {
     set taken [sram_diode_taken $block $site_width]
     set index 0
     set inputs 0
+    set ties 0
     set gates 0
     foreach macro [$block getInsts] {
         if {![[$macro getMaster] isBlock]} continue
@@ -155,9 +189,16 @@ proc place_sram_diodes {halo_um reach_um} {
                 set low [expr {$high - $reach}]
                 set y $high
             }
-            set spot [sram_diode_spot $rows $taken $site_width $width $x $y $low $high $reach]
+            set tie [sram_pin_tie $iterm]
+            set cell_width [expr {$tie eq "NULL" ? $width : [[$tie getMaster] getWidth]}]
+            set spot [sram_diode_spot $rows $taken $site_width $cell_width $x $y $low $high $reach]
             if {$spot eq {}} {
                 error "sram diodes: no free site within $reach_um um of [$macro getName]/[[$iterm getMTerm] getName]"
+            }
+            if {$tie ne "NULL"} {
+                sram_tie_add $tie $iterm $spot taken $site_width
+                incr ties
+                continue
             }
             sram_diode_add $block $master $iterm $spot taken $site_width $index
             incr index
@@ -187,7 +228,7 @@ proc place_sram_diodes {halo_um reach_um} {
             }
         }
     }
-    puts "sram diodes: $inputs at SRAM inputs and $gates beside the gates on SRAM outputs"
+    puts "sram diodes: $inputs at SRAM inputs and $gates beside the gates on SRAM outputs; $ties tie cells beside the SRAM inputs they tie"
     return $index
 }
 
@@ -258,8 +299,9 @@ proc sram_diodes_follow {stage} {
 }
 
 # Check that every SRAM input with a net, and every gate on an SRAM
-# output's net, has a diode on its net within reach_um of it (centre to
-# centre). Returns {checked missing farthest_um list_of_misses}.
+# output's net, has a diode on its net, or a tie cell driving it, within
+# reach_um of it (centre to centre). Returns {checked missing farthest_um
+# list_of_misses}.
 proc check_sram_diodes {reach_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -288,7 +330,8 @@ proc check_sram_diodes {reach_um} {
             set box [$iterm getBBox]
             set nearest {}
             foreach other [[$iterm getNet] getITerms] {
-                if {[[[$other getInst] getMaster] getName] ne $::sram_diode_master} continue
+                set other_master [[[$other getInst] getMaster] getName]
+                if {$other_master ne $::sram_diode_master && $other_master ni {sg13g2_tiehi sg13g2_tielo}} continue
                 set dbox [$other getBBox]
                 set distance [expr {hypot([$dbox xCenter] - [$box xCenter], [$dbox yCenter] - [$box yCenter]) / $dbu}]
                 if {$nearest eq {} || $distance < $nearest} {

@@ -62,11 +62,27 @@ proc expect {what pass body} {
 # Before insertion every pin misses its diode
 expect "block without diodes stops" 0 { require_sram_diodes case 50 }
 set count [place_sram_diodes 10 30]
-# Ten inputs with a net (four buffered, four from ports, clock, enable) and
-# the two output buffers
+# Ten driven inputs with a net (four buffered, four from ports, clock,
+# enable) and the two output buffers get diodes; the tied delay input gets
+# its tie cell beside it
 expect "12 diodes inserted" 1 { if {$count != 12} { error "$count diodes" } }
+set tie [$block findInst u_tie_dly]
+expect "the tie cell fixed beside its pin" 1 {
+    set distance [expr {abs([[[$tie findITerm L_HI] getBBox] xCenter] - [[[$macro findITerm A_DLY] getBBox] xCenter]) / 1000.0}]
+    if {[$tie getPlacementStatus] ne "FIRM" || $distance > 30} {
+        error "[$tie getPlacementStatus], $distance um from its pin"
+    }
+}
 expect "diodes beside every pin pass" 1 { require_sram_diodes case 50 }
 check_placement -verbose
+
+# Fault 0: the tie cell moved 120 um away
+lassign [$tie getLocation] tx ty
+$tie setPlacementStatus PLACED
+$tie setLocation [expr {$tx + 120 * $dbu}] $ty
+expect "a tied pin whose tie cell stands 120 um away stops" 0 { require_sram_diodes case 50 }
+$tie setLocation $tx $ty
+$tie setPlacementStatus FIRM
 
 # Fault 1: a diode taken off its net
 set diode [$block findInst sram_diode_0]
