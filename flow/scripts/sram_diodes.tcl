@@ -273,7 +273,9 @@ proc sram_diodes_hold {iterms} {
 }
 
 # Put each diode back on the net of the pin it guards, after a step that
-# moved that pin to a new net. Returns the number moved.
+# moved that pin to a new net. On a routed block the wires of both nets come
+# off, so that the next detailed route draws them again: the old net's wire
+# would otherwise still reach the diode's pin. Returns the number moved.
 proc sram_diodes_follow {stage} {
     set block [ord::get_db_block]
     set moved 0
@@ -290,6 +292,12 @@ proc sram_diodes_follow {stage} {
             $old setDoNotTouch 0
             $pin disconnect
             $old setDoNotTouch $kept
+            if {[$old getWire] ne "NULL"} {
+                odb::dbWire_destroy [$old getWire]
+            }
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
         sram_diode_connect $pin $net
         incr moved
