@@ -291,3 +291,19 @@ test that shows the fix.
      - The step is converted with a five-bit ratio and one 17 x 6 product (the fix of I11), which the
        next wedge's measurement corrects where the truncation leaves a remainder.
      - Run ``util-25`` (53.70%); ``make check-floorplan`` on the clean build ``signoff-23`` (53.70%, passes with no row in ``signoff/pending``)
+   * - I16
+     - Two SRAM address nets of ``signoff-23`` are over the antenna ratio on the GDS when the gates and the
+       wire inside the macros count and a driver or diode protects a gate only from the layer that joins
+       it: 238 on Metal3 and 221 on Metal4, against 200 (the kit's antenna deck so changed, run on that
+       GDS outside this project's runs). The router's check and sign-off's ``antenna`` check read the LEF,
+       which carries neither, and pass.
+     - Serious
+     - The place stage gives every SRAM input a diode in the first sites outside the keep-out, or its own
+       tie cell there for a tied input, and every pin buffer a diode beside it; each diode follows its pin
+       to a new net, and the place and patch stages check every such pin. ``make check-antenna-gds`` runs
+       the changed deck on ``final.gds`` beside ``make signoff``'s sign-off run. The channels between
+       facing SRAM rows are two rows wider (67.56 um) to hold the diodes.
+     - ``make test-sram-diodes`` and ``make test-antenna-gds``; global-route trials ``diode-2`` to
+       ``diode-4`` and ``base-24``; the GDS check on ``signoff-25``'s route-stage GDS (trial
+       ``antenna-25``): no SRAM pin over. Open: that check still fails on one standard-cell gate at 201.4,
+       and no build of this flow has reached ``final.gds``

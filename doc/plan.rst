@@ -463,7 +463,7 @@ edges with their pins (all on the macro's bottom edge) toward the logic that use
    * - North-west
      - North pins, ``cmd_decode``, ``result_out``
    * - North-east
-     - TM x 4 in two rows of two facing across a 60 um channel (outer row R0 at the edge, inner row MX).
+     - TM x 4 in two rows of two facing across a 67.56 um channel (outer row R0 at the edge, inner row MX).
        The channel holds the bank mux, the read register and the write registers
    * - South edge, east
      - RM x 4 as a facing quad, MEAS even and odd as a facing pair at its west end, SINE back to back on
@@ -481,14 +481,53 @@ overflowed at the channels' west mouths (run grt-1). About 210 nets must cross t
 between the channel and the core (the read word, the write word, addresses, controls, the BIST pins, the
 frequency word and the clock branches). A 48 um slot and a 30 um gap left 2,634 overflow on the first routes
 (run grt-7), 96 um and 30 um left 730 (grt-8), and 144 um and 60 um left 39 (grt-10). The TM quad is
-2 x 596.48 + 144 = 1,337 um wide and 2 x 118.78 + 60 = 298 um tall. The south row is 3 x 416.64 + 2 x 144 =
-1,538 um wide, and the MEAS column is 418 um tall with SINE on it.
+2 x 596.48 + 144 = 1,337 um wide and 2 x 118.78 + 67.56 = 305 um tall. The south row is 3 x 416.64 + 2 x
+144 = 1,538 um wide, and the MEAS column is 425 um tall with SINE on it.
+
+The channel between two facing rows (``MACRO_CHANNEL``) is 67.56 um, 47.56 um of rows between the
+keep-outs. It was 60 um until every SRAM pin got its diode or tie cell in the channel's first rows
+(section "Antenna diodes at the SRAM pins"): at 60 um those cells took the channels from 60.5% and 66.0%
+full after placement to 69.8% and 71.8%, and the first global route overflowed 795 times where it had
+overflowed none (runs ``signoff-24`` and ``base-24``). The two rows more (the template memory, placed a
+channel above mid-height, moves up with them) cost the middle band 15 um of height.
 
 Every SRAM output drives one ``sg13g2_buf_4`` in the first row outside the macro's keep-out, 10 to 14 um
 from the pin, and the buffer drives the bank mux and the BIST data register. The buffers are found by
 query, fixed in place and kept from repair. In signoff-1 the outputs drove the mux and the compare
 across the channel directly, up to 491 fF against the pin's 64 fF limit, and the map read missed by
 5.53 ns.
+
+Antenna diodes at the SRAM pins
+'''''''''''''''''''''''''''''''
+
+The gate behind an SRAM input lies inside the macro together with the macro's own wire to its pin,
+which takes up to 41% of the gate's antenna ratio, and the router's antenna check reads neither. A route
+that reaches the pin on a high layer and joins its driver only above that layer charges the gate from
+all of its metal. The same holds for a gate that an SRAM output drives, since the output's driver joins
+only at the macro's pin. The kit's antenna deck, changed so that a driver or diode protects a gate only
+from the layer at which it joins (``make check-antenna-gds``), put two SRAM address nets of
+``signoff-23`` over the ratio when run on its GDS outside this project's runs: 238 on Metal3 and 221 on
+Metal4, against 200. The router's diode repair works net by net on the LEF's view and did not see them,
+and a new route moves such faults to other nets, so every pin is protected whatever its route.
+
+Every SRAM input with a net gets a ``sg13g2_antennanp`` diode of its own in the first free sites outside
+the macro's keep-out on the pin's side, and every gate on an SRAM output's net (the pin buffer) gets one
+beside it in its row (``flow/scripts/sram_diodes.tcl``). A tied input (the bit masks of both ports and
+``A_DLY``, 876 of the 2,040 inputs with a net) has a tie cell of its own, and that cell takes the diode's
+place: its output diffusion (0.39 um2 for ``sg13g2_tiehi``, 0.30 um2 for ``sg13g2_tielo``, over the
+deck's 0.16 um2) joins the gate's metal at the first layer as a diode's does. The block has 1,164 diodes
+at SRAM inputs and 432 at the pin buffers, the farthest 19.6 um from its pin (run ``diode-3``).
+
+The diodes and ties are placed before global placement, after the pin buffers, and fixed like them. Each
+carries the pin it guards as a property. Where a later step moves that pin or the diode to another net,
+the diode follows the pin before the next legalization or global route: the tree stage holds the SRAM
+clock pins out of the clock nets with their diodes and then hangs each pin on a buffer of its own, and
+the resizer buffers SRAM inputs with the diode on the driver's side (in ``diode-3`` 460 diodes followed
+their pins after the place stage's repair, 124 in the tree stage and about 40 at each global route). The
+diodes are not kept from repair, since the resizer stops on a net with a load that it may not put behind
+a new buffer (RSZ-3006). The place and patch stages stop if any such pin has no diode on its net, or no
+tie cell of its own driving it, within 50 um (``SRAM_DIODE_CHECK``). The diodes are excluded from the
+utilization figures, as the kit's antenna cells are.
 
 The bank mux, the read registers, the BIST data registers, their compare and the miss bits of each
 channel are placed by design before global placement. Each cell goes to the mean position of the

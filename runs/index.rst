@@ -452,6 +452,51 @@ run that decided something follows the table.
      - 61 router violations after the route, 0 after the trim stage
      - clean
      - 1.421
+   * - ``signoff-24``
+     - ``edb4974`` for synthesis, ``d893080`` from the floorplan; one empty build folder
+     - Route stage, stopped at its 14th iteration
+     - -9.041 / +1.401 at global route
+     - -110.24 at global route
+     - not run
+     - 795 on the first global route, 1,320 gcells on the last
+     - 928 router violations, stopped
+     - not read
+   * - ``base-24``
+     - ``edb4974``
+     - Global route (trial)
+     - -11.917 / +1.711
+     - -53.61
+     - not judged
+     - 0 on the first route, 236 gcells on the last
+     - not run
+     - not read
+   * - ``diode-2``
+     - ``d893080`` with the tie cells in the diodes' place; ``THREADS`` 3
+     - Global route (trial)
+     - -14.337 / +1.732
+     - -30.17
+     - not judged
+     - 15 on the first route, 459 gcells on the last
+     - not run
+     - not read
+   * - ``diode-3``, ``signoff-25``
+     - ``ce691df`` (the trial ran on its files before the commit); one empty build folder
+     - Repair stage, stopped by the end of the session
+     - -1.515 / +1.719 extracted after the route
+     - -32.12
+     - +0.124 (fast)
+     - 1 on the first route, 3 gcells on the last
+     - 0 router violations after the route
+     - not read
+   * - ``diode-4``
+     - ``ce691df`` with ``MACRO_CHANNEL`` 75.12
+     - Global route (trial)
+     - -3.985 / not read
+     - -81.31
+     - not judged
+     - 0 on the first route, 1 gcell on the last
+     - not run
+     - not read
 
 Records
 -------
@@ -518,6 +563,9 @@ Records
   widening across a notch, in one clean build through ``make signoff`` (runs ``util-25``, ``bench-25``,
   ``wlow-25``, ``coverage-25``, ``mutants-25``, ``grid-25`` to ``grid-30``, ``signoff-23``, ``record-24``,
   ``release-9``, ``mapread-23``, ``ci-25``).
+* ``diodes_1.rst``: antenna diodes and tie cells at the SRAM pins, the GDS antenna check, and the channel
+  room they needed (runs ``signoff-24``, ``base-24``, ``diode-2`` to ``diode-4``, ``signoff-25``,
+  ``antenna-25``, ``ci-28``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of

@@ -1,23 +1,30 @@
 # kamacite-ssw
 
-![Routed layout of the main branch's build, run signoff-23](runs/routed.png)
+![Routed layout of release 1.3, run signoff-23](runs/routed.png)
 
 `kamacite_ssw` is the self-servo-write engine of a disk drive's servo companion chip, in the IHP SG13G2
 PDK, with a 133 MHz sample clock, a write clock of up to 125 MHz and twelve single-port SRAM macros. The
-main branch's build is release 1.3, run `signoff-23`: a clean clone with an empty build folder, taken from
-synthesis to the views (section "Release 1.3"). Its write-phase loop converts each step into write clocks
-with a five-bit ratio, so the loop locks at any write clock from 50 to 125 MHz (release 1.2's never locked
-below about 66 MHz), and its write clock's trunk carries the trunk rule.
+last signed-off build is release 1.3, run `signoff-23`: a clean clone with an empty build folder, taken
+from synthesis to the views (section "Release 1.3"). Its write-phase loop converts each step into write
+clocks with a five-bit ratio, so the loop locks at any write clock from 50 to 125 MHz (release 1.2's never
+locked below about 66 MHz), and its write clock's trunk carries the trunk rule.
 
-The block is signed off. `make signoff` on the build ends with "signoff: verdict PASS, own checks passed,
-views built", its own sign-off run and the release run `release-9` end in `SIGNOFF PASS`, and
-`signoff/pending` is empty. Release 1.2 (`signoff-18`, commit `0bc533c`) was the last build signed off
-before it.
+Release 1.3 was signed off: `make signoff` on its build ended with "signoff: verdict PASS, own checks
+passed, views built", its own sign-off run and the release run `release-9` ended in `SIGNOFF PASS`, and
+`signoff/pending` was empty. Its GDS, however, has two SRAM address nets over the antenna ratio once the
+gates and wire inside the macros count (238 on Metal3 and 221 on Metal4 against 200, found with the
+kit's antenna deck changed so that a driver or diode protects a gate only from the layer that joins it,
+run on that GDS outside this project's runs). Sign-off's `antenna` check and the router's read the LEF
+and do not see them. The main branch's flow has since put a diode or a tie cell beside every SRAM pin,
+widened the channels between facing SRAM rows to hold them, and added that GDS check to `make signoff`
+(`make check-antenna-gds`; section "After release 1.3"). No build of the main branch's flow has reached
+sign-off yet, so the block as it stands on main is not signed off.
 
 ## Targets and results
 
-Every figure is of `signoff-23` unless another run is named (`runs/index.rst`, record "The five-bit step
-conversion and a slot strap: one clean make signoff"). Timing is at the slow corner with 5% derates and the
+The table is release 1.3's. Every figure is of `signoff-23` unless another run is named (`runs/index.rst`,
+record "The five-bit step conversion and a slot strap: one clean make signoff"). The section "After release
+1.3" gives what the main branch's flow has reached since. Timing is at the slow corner with 5% derates and the
 specification's uncertainties, except hold, whose worst case is at the fast corner. `release-9` is the
 release run on the same build.
 
@@ -34,6 +41,7 @@ release run on the same build.
 | RTL against netlist, structure, gate-level simulation | every register and macro input | `rtl`, `equiv`, `structure` and `gatesim` pass | `release-9` | met |
 | Router violations | none | 0 after the trim stage, whose route cleared the 61 that the route stage and the repair rounds left | `signoff-23` | met |
 | Antenna ratio | 200 | none over (`antenna` passes; the patch stage's own check finds none) | `signoff-23`, `release-9` | met |
+| Antenna ratio on the GDS, macro gates and wire counted, a driver or diode only from the layer that joins it (`make check-antenna-gds`) | 200 | two SRAM address nets over, 238 (Metal3) and 221 (Metal4), found outside this project's runs; the check was not part of release 1.3's `make signoff` | `signoff-23` | not met; main's flow adds the diodes (section "After release 1.3") |
 | LVS | clean | clean | `release-9` | met |
 | Setup and hold after routing, both modes, every corner | no violation | setup +0.048 ns (`func`, slow, `sync_detect`'s `history[617]` to `g_sum[50]`); hold +0.108 ns (`shift`, fast, the `wr_nibble[1]` output; `func` +0.113 ns, a BIST address into the template macro) | `release-9` | met |
 | Map reads, slow corner | +0.15 ns (plan) | +1.105 ns (TM macro to pin register), +1.281 ns (RM), +1.904 ns and +1.476 ns (bank mux into the read registers); `scripts/map_read_slack.tcl` on sign-off's parasitics | `mapread-23` | met |
@@ -55,6 +63,52 @@ and reads every bit back; memory BIST ends in both domains after 28,235 and 2,57
 flag, and with a stuck bit it flags the fault after 23,517 cycles; the reset X-state check finds no unknown
 output in 1,245 checks; the clock-tree, power-grid and clock-trunk checks pass. Every view is built and
 read back within 4.2 ps of sign-off in both modes at every corner.
+
+## After release 1.3
+
+The main branch's flow puts a diode or a tie cell at every SRAM pin against the antenna faults found on
+release 1.3's GDS (record "Antenna diodes at the SRAM pins, and room for them in the channels", `runs/diodes_1.rst`):
+
+- Place stage (commits `5e78bf6`, `d893080`, `ce691df`, `72ce7a1`; `flow/scripts/sram_diodes.tcl`): every
+  SRAM input with a net gets a `sg13g2_antennanp` in the first free sites outside the macro's keep-out,
+  or, for a tied input, its own tie cell there, and every pin buffer gets a diode beside it (1,164 diodes
+  at inputs, 876 tie cells, 432 diodes at pin buffers; the farthest 19.6 um from its pin). Each diode
+  follows its pin to any new net that a later step gives it, and the place and patch stages stop when a
+  pin has no diode or tie cell on its net within 50 um.
+- Floorplan: the channels between facing SRAM rows are 67.56 um, two rows more than release 1.3's 60 um.
+  With the diodes in 60 um channels the first global route overflowed 795 times and the detailed router
+  stood at 928 violations after 14 iterations (build `signoff-24`, stopped); at 67.56 um the first global
+  route overflowed once (trial `diode-3`).
+- `make check-antenna-gds` runs the kit's antenna deck, changed so that a driver or diode counts only
+  from the layer that joins it, on `final.gds`, and `make signoff` runs it beside its sign-off run.
+
+The build of this flow, `signoff-25` (a clean build folder of commit `ce691df`, stages to global route
+run as trial `diode-3` on the same files), routed cleanly and was stopped in its repair stage when this
+work was landed:
+
+![Route stage of signoff-25, with the channels two rows wider](runs/signoff_25_route.png)
+
+| Stage | `signoff-25` | `signoff-23` (release 1.3) |
+|---|---|---|
+| Placement | 1,164 + 432 diodes and 876 tie cells at the SRAM pins, the farthest 19.6 um away; 53.70% at the start (`make check-floorplan` passes) | 53.70% at the start |
+| First global route | 1 overflow | none |
+| Last incremental global route | 3 gcells of overflow, -1.261 ns | 236 gcells, -11.917 ns (trial `base-24`) |
+| Route, extracted | 0 router violations; setup -1.515 ns on 41 endpoints, hold +0.124 ns | 61 router violations; -4.667 ns on 16 endpoints |
+| Repair round 1, extracted | -1.229 ns on 32 endpoints (TNS -13.50 ns) | -1.429 ns |
+| Repair round 2, extracted | -0.773 ns on 15 endpoints (TNS -6.18 ns), hold +0.123 ns | -0.671 ns |
+
+Not done, and open:
+
+- No build of the main branch's flow has reached `final.gds`, sign-off or the views, so the block on main
+  is not signed off, and `runs/signoff.csv` is still release 1.3's record.
+- The GDS antenna check has run on the block once, on `signoff-25`'s route-stage database streamed without
+  fill (trial `antenna-25`): no SRAM pin or pin buffer is over the ratio, but one standard-cell gate of
+  the RM bank mux (`_61476_`, an `sg13g2_a22oi_1`) reads 201.4 against 200 on Metal4 and above. Its net
+  joins its driver only above Metal4, which the router's LEF-based check passes. The flow has no step for
+  such ordinary nets yet, so `make signoff` on this flow would fail its own checks unless the repair
+  stages happen to reroute that net.
+- Commit `72ce7a1` (the follow step on a routed block takes the wires of both nets off) came after
+  `signoff-25` started; no build has run it, and `make test-sram-diodes` has no routed case for it.
 
 ## Release 1.3
 
@@ -210,6 +264,8 @@ The flow needs the installed EDA tools and the IHP SG13G2 PDK in `$PDK_ROOT`:
 - Yosys with the built-in `read_slang` front end, OpenROAD and OpenSTA, for synthesis and the physical flow;
 - Verilator 5 for the testbench and Icarus Verilog for the four-state reset simulation;
 - Python 3 for the reference models in `model/`;
+- KLayout, with the kit's antenna deck read in place, for the GDS antenna check, and its Python module
+  (`$PYTHON_EXE`) for that check's test layouts;
 - `signoff`, the machine's sign-off command, which judges the testbench, constraints, timing, layout and
   decks against the specification's limits in `signoff/kamacite_ssw.limits.toml`. Only its `SIGNOFF PASS`
   verdict signs the block off.
@@ -223,10 +279,13 @@ The test command that continuous integration runs is
 It runs `signoff run signoff/kamacite_ssw.toml --only lock,design,bench`, `--only coverage` and
 `--only mutants` on the sources beside the flow through global placement (`make place`), then `signoff run --early` on the placed
 database, the floorplan and scan check (`make check-floorplan`), the SRAM-pin check
-(`make check-sram-pins`) and the patch-stage tests (`make test-wire-turns`, `test-trunk-widen`,
-`test-min-area`, `test-patch-antenna`). It prints `N passed, N failed` and fails on any failed step. The floorplan check reports a miss listed
+(`make check-sram-pins`), the patch-stage tests (`make test-wire-turns`, `test-trunk-widen`,
+`test-min-area`, `test-patch-antenna`), the SRAM pin diode test (`make test-sram-diodes`) and the GDS
+antenna check's test (`make test-antenna-gds`). It prints `N passed, N failed` and fails on any failed step. The floorplan check reports a miss listed
 in `signoff/pending` as open and passes. On a
-clean clone with an empty home folder it took 8 min 57 s beside the placement of a clean build (run
+clean clone with an empty home folder it took 17 min 42 s beside the repair stage of the build
+`signoff-25` (run `ci-29`, 13 steps passing) and 14 min 22 s beside the tree stage of the build `signoff-24` (run `ci-28`, on commit `5e78bf6`);
+earlier, with 11 steps, 8 min 57 s beside the placement of a clean build (run
 `ci-15`), 13 min 27 s beside a release run (run `ci-16`) and 11 min 43 s beside the own checks of a
 clean build (run `ci-18`), 9 min 28 s beside the trim stage of a build (run `ci-23`) and 11 min 52 s beside
 the tree stage of the clean build `signoff-23` (run `ci-25`), 11 steps passing, most of it in `make place`
@@ -237,7 +296,7 @@ The flow stages run from the repository root and write to `build/kamacite_ssw/`:
     make synth          # Yosys, 1_synth.v and the cell count
     make floorplan      # outline, macros, pins, scan flops and chains, 2_floorplan.odb
     make pdn            # power grid, 3_pdn.odb
-    make place          # placement and timing repair, 4_place.odb
+    make place          # SRAM pin buffers and diodes, placement and timing repair, 4_place.odb
     make cts            # scripted sample-clock trunk, scan_clk buffers, clock trees, write trunk rule,
                         # balancing, repair, 5_cts.odb
                         # then shift-mode hold repair, 5_shift.odb
@@ -246,7 +305,8 @@ The flow stages run from the repository root and write to `build/kamacite_ssw/`:
     make eco            # rounds of repair on the extracted routed block, each routing only the changed nets, 8_eco.odb
     make trim           # late detour leaves hung higher, rebuffer cells behind buffers out, failing registers
                         # clocked later through a delay cell, 8_trim.odb
-    make patch          # a patch on each routed island under the minimum area, 9_patch.odb
+    make patch          # a patch on each routed island under the minimum area, antenna and SRAM pin diode
+                        # checks, trunk widening, 9_patch.odb
     make final          # fill, overlapping TopVia1 arrays taken off, final.odb, the final netlist and final.gds
     make signoff        # everything above, then signoff run, every own check below and the views
     make views          # hand-off views of the final block in build/kamacite_ssw/views, each read back and
@@ -277,12 +337,16 @@ The project's own checks cover what `signoff` does not:
                             # without derates, to trace where the skew comes from (OUT names its folder)
     make check-power-grid   # IR at 1.25 times peak, EM of every grid segment and via, five taps a rail
     make check-clock-trunk-current  # each piece of both clock trunks, its rule, width and current at its clock's rate
+    make check-antenna-gds  # the kit's antenna deck on final.gds, with the gates and metal inside the macros, a
+                            # driver or diode counting only from the layer that joins it; any marker fails
     make test-power-grid    # the two grid scripts on small good and bad cases in tests/cases
     make test-wire-turns    # the repair stage's wire rewrite on a good case and on a broken encoder, which must stop
     make test-trunk-widen   # the trunk widening on pieces that fit centred, fit shifted, or have no room and must stop
     make test-min-area      # minimum-area patches beside a macro obstruction and off a neighbour's corner, which
                             # must keep their spacing, and an island with no room, which must be left
     make test-patch-antenna # the patch stage's antenna check on a good block and on one that must stop
+    make test-sram-diodes   # the SRAM pin diodes and tie cells on a one-SRAM block, and the check on faults that must stop
+    make test-antenna-gds   # the GDS antenna check on a gate with a diode and on one without, which must fail
     make test-views         # the view read-back on the good views, which must pass, and on broken ones (truncated
                             # files in tests/cases; abstracts with a TopMetal2 shape, a missing tap, a covered pin
                             # or an open layer; a stale SDC; sign-off figures 50 ps apart, truncated, without
@@ -290,7 +354,8 @@ The project's own checks cover what `signoff` does not:
     make unit-count         # cells by unit, with the hierarchy kept
 
 `make signoff` writes signoff's folder to `build/kamacite_ssw/signoff` (`SIGNOFF_OUT`), passes it and its
-slow-corner SPEF to the grid, trunk and clock-tree checks, builds the views, and fails unless the verdict is
+slow-corner SPEF to the grid, trunk and clock-tree checks, runs the GDS antenna check beside the sign-off
+run, builds the views, and fails unless the verdict is
 `SIGNOFF PASS`, every own check passes and every view reads back. Change no file of the flow while it runs:
 the own checks run in a second make, which rebuilds any stage whose inputs changed.
 
