@@ -1,5 +1,6 @@
 # The SRAM pin diodes on a one-SRAM block: inserted, checked, and checked
-# again after three faults that the check must find
+# again after faults that the check must find; then the follow step on
+# wired nets, as on a routed block
 source flow/scripts/sram_diodes.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -102,16 +103,22 @@ $diode setPlacementStatus FIRM
 
 # Fault 3: an input buffered at its pin, as the eco stage does, leaves its
 # diode on the buffer's input; the diode must then follow the pin
-set pin [$macro findITerm {A_ADDR[0]}]
-set old [$pin getNet]
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] pin_buffer]
-set new [odb::dbNet_create $block pin_buffer_net]
-$pin disconnect
-$pin connect $new
-[$buffer findITerm A] connect $old
-[$buffer findITerm X] connect $new
-$buffer setLocation [expr {[[$pin getBBox] xCenter]}] [expr {$row_y - 2 * 3780}]
-$buffer setPlacementStatus PLACED
+# Put a buffer in front of an SRAM input, the given number of rows below the
+# keep-out; returns the pin's old and new net
+proc buffer_pin {pin name rows} {
+    set block [ord::get_db_block]
+    set old [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+    set new [odb::dbNet_create $block ${name}_net]
+    $pin disconnect
+    $pin connect $new
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm X] connect $new
+    $buffer setLocation [expr {[[$pin getBBox] xCenter]}] [expr {$::row_y - $rows * 3780}]
+    $buffer setPlacementStatus PLACED
+    return [list $old $new]
+}
+buffer_pin [$macro findITerm {A_ADDR[0]}] pin_buffer 2
 expect "a buffered pin whose diode stayed behind stops" 0 { require_sram_diodes case 50 }
 expect "one diode follows the pin" 1 {
     set moved [sram_diodes_follow case]
@@ -136,6 +143,42 @@ expect "the held diode follows the clock pin" 1 {
     if {$moved != 1} { error "$moved moved" }
 }
 expect "the clock pin with its diode passes" 1 { require_sram_diodes case 50 }
+
+# On a routed block: a second input buffered at its pin, with wires on its
+# old net, its new net and a net that takes no part. The diode follows the
+# pin, and the wires of the old and the new net come off so that the stage's
+# detailed route draws both again; the other net keeps its wire.
+proc wire_net {net x y} {
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [[ord::get_db_tech] findLayer Metal2] ROUTED
+    $encoder addPoint $x $y
+    $encoder addPoint [expr {$x + 10000}] $y
+    $encoder end
+}
+lassign [buffer_pin [$macro findITerm {A_ADDR[1]}] pin_buffer_1 4] old new
+set other [[$macro findITerm {A_ADDR[2]}] getNet]
+wire_net $old 20000 20000
+wire_net $new 20000 25000
+wire_net $other 20000 30000
+expect "the three nets are wired" 1 {
+    foreach net [list $old $new $other] {
+        if {[$net getWire] eq "NULL"} { error "[$net getName] has no wire" }
+    }
+}
+expect "on a routed block one diode follows the pin" 1 {
+    set moved [sram_diodes_follow case]
+    if {$moved != 1} { error "$moved moved" }
+}
+expect "the old and the new net lost their wires" 1 {
+    foreach net [list $old $new] {
+        if {[$net getWire] ne "NULL"} { error "[$net getName] kept its wire" }
+    }
+}
+expect "the other net kept its wire" 1 {
+    if {[$other getWire] eq "NULL"} { error "[$other getName] lost its wire" }
+}
+expect "the routed block's buffered pin with its diode passes" 1 { require_sram_diodes case 50 }
 
 if {$failures} {
     puts "sram_diodes: FAIL $failures checks"
