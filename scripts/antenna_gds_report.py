@@ -8,6 +8,12 @@ on each via layer (Ant.d and Ant.f, Via1 to TopVia2). A missing category,
 an unreadable file or any marker fails. The report lists the markers of
 each category with the centre of each marker's gate in um and the ratio
 that the rule judged.
+
+With --stand RATIO, a marker of a cumulative metal rule without a diode
+(Ant.b, limit 200) whose judged ratio is at most RATIO stands: it is listed
+in the report and on the output as over the limit and standing, and does
+not fail the check. Any other marker fails, and so does a marker whose ratio
+cannot be read.
 """
 import argparse
 import sys
@@ -63,6 +69,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("lyrdb")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--stand", type=float, default=None,
+                        help="highest Ant.b ratio that stands (none by default)")
     args = parser.parse_args()
     try:
         root = ET.parse(args.lyrdb).getroot()
@@ -73,6 +81,7 @@ def main():
     missing = [name for name in EXPECTED if name not in categories]
     counts = {name: 0 for name in categories}
     places = {name: [] for name in categories}
+    standing = []
     for item in root.iter("item"):
         name = item.findtext("category", "").strip("'")
         if name not in counts:
@@ -81,10 +90,18 @@ def main():
         counts[name] += 1
         value = item.find("values/value")
         place = centre(value.text) if value is not None and value.text else None
-        places[name].append(where(place, ratio(item, name)))
+        judged = ratio(item, name)
+        text = where(place, judged)
+        if (args.stand is not None and name.startswith("Ant.b_") and judged is not None
+                and judged <= args.stand):
+            text += " (stands)"
+            standing.append(f"{name} at {text}")
+        places[name].append(text)
     total = sum(counts.values())
+    failing = total - len(standing)
     with open(args.report, "w") as report:
-        report.write(f"# strict antenna deck on the GDS: {total} markers in {len(categories)} categories\n")
+        report.write(f"# strict antenna deck on the GDS: {total} markers in {len(categories)} categories, "
+                     f"{len(standing)} of them standing at a ratio of at most {args.stand}\n")
         for name in categories:
             report.write(f"{name} {counts[name]}\n")
             for place in places[name]:
@@ -96,9 +113,15 @@ def main():
     if missing:
         print(f"check_antenna_gds: FAIL the deck wrote no category for {', '.join(missing)}")
         return 1
-    if total:
-        print(f"check_antenna_gds: FAIL {total} antenna markers, see {args.report}")
+    for text in standing:
+        print(f"check_antenna_gds: over the limit, stands: {text}")
+    if failing:
+        print(f"check_antenna_gds: FAIL {failing} antenna markers, see {args.report}")
         return 1
+    if standing:
+        print(f"check_antenna_gds: passed, {len(standing)} markers over the limit stand at a ratio of "
+              f"at most {args.stand:g}, none other in {len(categories)} categories")
+        return 0
     print(f"check_antenna_gds: passed, no marker in {len(categories)} categories")
     return 0
 

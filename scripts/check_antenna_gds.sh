@@ -8,13 +8,18 @@
 # is cleared, and each layer's ratio is counted as zero where a diode (any
 # contacted active area of over 0.16 um2, drivers included) is joined at that
 # layer. The changed deck is written to the work folder, never to the
-# repository. Every rule of the deck counts: any marker fails the check.
+# repository. Every rule of the deck counts. A marker of the cumulative metal
+# rule (Ant.b, limit 200) at a ratio of at most ANTENNA_GDS_STAND (220) stands
+# and is listed as over the limit; the sign-off command's guide to closing
+# (section ihp-sg13g2) gives that allowance for this copy of the deck. Any
+# other marker fails the check.
 #   check_antenna_gds.sh GDS TOPCELL WORK_DIR
 set -uo pipefail
 gds="${1:?GDS}"
 top="${2:?top cell}"
 work="${3:?work folder}"
 limit_s="${ANTENNA_GDS_TIMEOUT:-7200}"
+stand="${ANTENNA_GDS_STAND:-220}"
 fail() { echo "check_antenna_gds: FAIL $*"; exit 1; }
 
 command -v klayout > /dev/null || fail "no klayout on PATH"
@@ -47,4 +52,4 @@ status=$?
 echo "check_antenna_gds: klayout ended with status $status after $((SECONDS - started)) s"
 [ $status -eq 124 ] && fail "klayout did not finish within $limit_s s, see $work/klayout.log"
 [ $status -eq 0 ] || fail "klayout ended with status $status, see $work/klayout.log"
-python3 "$(dirname "$0")/antenna_gds_report.py" "$report" --report "$work/antenna.txt"
+python3 "$(dirname "$0")/antenna_gds_report.py" "$report" --report "$work/antenna.txt" --stand "$stand"
