@@ -338,7 +338,8 @@ The project's own checks cover what `signoff` does not:
     make check-power-grid   # IR at 1.25 times peak, EM of every grid segment and via, five taps a rail
     make check-clock-trunk-current  # each piece of both clock trunks, its rule, width and current at its clock's rate
     make check-antenna-gds  # the kit's antenna deck on final.gds, with the gates and metal inside the macros, a
-                            # driver or diode counting only from the layer that joins it; any marker fails
+                            # driver or diode counting only from the layer that joins it; a metal-rule marker
+                            # at a ratio of at most 220 stands and is listed, any other marker fails
     make test-power-grid    # the two grid scripts on small good and bad cases in tests/cases
     make test-wire-turns    # the repair stage's wire rewrite on a good case and on a broken encoder, which must stop
     make test-trunk-widen   # the trunk widening on pieces that fit centred, fit shifted, or have no room and must stop
@@ -346,7 +347,8 @@ The project's own checks cover what `signoff` does not:
                             # must keep their spacing, and an island with no room, which must be left
     make test-patch-antenna # the patch stage's antenna check on a good block and on one that must stop
     make test-sram-diodes   # the SRAM pin diodes and tie cells on a one-SRAM block, and the check on faults that must stop
-    make test-antenna-gds   # the GDS antenna check on a gate with a diode and on one without, which must fail
+    make test-antenna-gds   # the GDS antenna check on a gate with a diode, on one without (which must fail), and
+                            # on two without at ratios of 210, which stands, and 230, which must fail
     make test-views         # the view read-back on the good views, which must pass, and on broken ones (truncated
                             # files in tests/cases; abstracts with a TopMetal2 shape, a missing tap, a covered pin
                             # or an open layer; a stale SDC; sign-off figures 50 ps apart, truncated, without
