@@ -82,14 +82,18 @@ proc register_slacks {name} {
 }
 
 # Registers under the setup margin
-# Names are taken first, since an edit frees the timing paths.
+# Names are taken first, since an edit frees the timing paths. An endpoint
+# that is not a register's D pin (an SRAM input) has no clock of its own to
+# delay: it is listed with its slack and left to the sign-off timing.
 proc registers_under {margin} {
     set registers {}
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
             -endpoint_path_count 1 -slack_max $margin] {
         set pin [get_property $path endpoint]
         if {[get_property $pin lib_pin_name] ne "D"} {
-            error "trim: failing endpoint [get_full_name $pin] is not a register's D pin"
+            puts [format "trim: %s left at %.3f ns, not a register's D pin" \
+                [get_full_name $pin] [get_property $path slack]]
+            continue
         }
         lappend registers [get_full_name [get_cells -of_objects $pin]]
     }
