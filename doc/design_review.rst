@@ -305,5 +305,16 @@ test that shows the fix.
        facing SRAM rows are two rows wider (67.56 um) to hold the diodes.
      - ``make test-sram-diodes`` and ``make test-antenna-gds``; global-route trials ``diode-2`` to
        ``diode-4`` and ``base-24``; the GDS check on ``signoff-25``'s route-stage GDS (trial
-       ``antenna-25``): no SRAM pin over. Open: that check still fails on one standard-cell gate at 201.4,
-       and no build of this flow has reached ``final.gds``
+       ``antenna-25``): no SRAM pin over. On ``signoff-26``'s ``final.gds`` the check passes, with two
+       ordinary gates at 200.2 standing under the allowance of 220. Open: that build misses setup by
+       0.684 ns in the CORDIC, so the block with the diodes is not signed off
+   * - I17
+     - With the SRAM pin diodes and the wider channels, build ``signoff-26`` misses setup by 0.684 ns at the
+       slow corner after the trim stage, on paths from ``u_burst_demod``'s ``gen_cordic[4].rotate_first``
+       through the fifth CORDIC stage (two dependent CORDIC iterations in one cycle). The launch fans out
+       through four buffers into an ``sg13g2_xor2_1`` at 0.51 ns of slew, its leaf is 0.318 ns later than
+       the capturing registers', and the capturing registers keep only 0.13 to 0.32 ns of hold for useful
+       skew.
+     - Serious
+     - Open: no fix has been tried.
+     - ``signoff-26``: repair stage -0.938 ns, trim stage -0.684 ns, sign-off's ``slack`` check fails

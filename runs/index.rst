@@ -497,6 +497,25 @@ run that decided something follows the table.
      - 0 on the first route, 1 gcell on the last
      - not run
      - not read
+   * - ``signoff-26``
+     - ``2621ad8`` to the repair stage, ``ab9d42b`` from the trim stage (``make signoff``); one empty build
+       folder
+     - Views (``make signoff``); sign-off's ``slack`` check fails
+     - -0.684 / +1.721 extracted after the trim stage
+     - -4.31
+     - +0.123 (fast)
+     - 1 on the first route, 3 gcells on the last
+     - 0 router violations after the route and after the trim stage; clean with the kit's extra rules
+     - not read
+   * - ``antenna-26``
+     - ``318ae9c``'s GDS check on ``signoff-26``'s ``7_route.odb``, streamed without fill
+     - GDS antenna check (trial)
+     -
+     -
+     -
+     -
+     - passes; one gate at 201.4 stands
+     -
 
 Records
 -------
@@ -566,6 +585,9 @@ Records
 * ``diodes_1.rst``: antenna diodes and tie cells at the SRAM pins, the GDS antenna check, and the channel
   room they needed (runs ``signoff-24``, ``base-24``, ``diode-2`` to ``diode-4``, ``signoff-25``,
   ``antenna-25``, ``ci-28``).
+* ``signoff_26.rst``: the SRAM pin diodes through ``make signoff``; the GDS antenna check passes on
+  ``final.gds`` and setup misses in the CORDIC (runs ``signoff-26``, ``antenna-26``, ``pend-26``, ``ci-30``,
+  ``ci-31``).
 
 Runs that only read the sources: ``bench-3`` (``signoff run --only design,bench`` at ``e4e032a``,
 13 of 13 items), ``cov-1`` (``--only coverage`` on the nine runs of ``2db9ab0``: 97.9% of lines, 96.4% of

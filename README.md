@@ -17,8 +17,9 @@ kit's antenna deck changed so that a driver or diode protects a gate only from t
 run on that GDS outside this project's runs). Sign-off's `antenna` check and the router's read the LEF
 and do not see them. The main branch's flow has since put a diode or a tie cell beside every SRAM pin,
 widened the channels between facing SRAM rows to hold them, and added that GDS check to `make signoff`
-(`make check-antenna-gds`; section "After release 1.3"). No build of the main branch's flow has reached
-sign-off yet, so the block as it stands on main is not signed off.
+(`make check-antenna-gds`; section "After release 1.3"). Its build `signoff-26` passes that check on
+`final.gds`, with no SRAM pin over the ratio, but misses setup by 0.684 ns in `u_burst_demod`'s CORDIC, so
+the block as it stands on main is not signed off.
 
 ## Targets and results
 
@@ -73,42 +74,48 @@ release 1.3's GDS (record "Antenna diodes at the SRAM pins, and room for them in
   SRAM input with a net gets a `sg13g2_antennanp` in the first free sites outside the macro's keep-out,
   or, for a tied input, its own tie cell there, and every pin buffer gets a diode beside it (1,164 diodes
   at inputs, 876 tie cells, 432 diodes at pin buffers; the farthest 19.6 um from its pin). Each diode
-  follows its pin to any new net that a later step gives it, and the place and patch stages stop when a
-  pin has no diode or tie cell on its net within 50 um.
+  follows its pin to any new net that a later step gives it; on a routed block the wires of both nets
+  come off and are routed again. The place and patch stages stop when a pin has no diode or tie cell on
+  its net within 50 um.
 - Floorplan: the channels between facing SRAM rows are 67.56 um, two rows more than release 1.3's 60 um.
   With the diodes in 60 um channels the first global route overflowed 795 times and the detailed router
   stood at 928 violations after 14 iterations (build `signoff-24`, stopped); at 67.56 um the first global
   route overflowed once (trial `diode-3`).
 - `make check-antenna-gds` runs the kit's antenna deck, changed so that a driver or diode counts only
-  from the layer that joins it, on `final.gds`, and `make signoff` runs it beside its sign-off run.
+  from the layer that joins it, on `final.gds`, and `make signoff` runs it beside its sign-off run. A
+  marker of the cumulative metal rule at a ratio of at most 220 against the limit of 200 stands and is
+  listed, as the sign-off command's guide to closing allows for this copy of the deck (section
+  ihp-sg13g2); any other marker fails.
+- The trim stage lists an endpoint under its margin that is not a register's D pin and leaves it to the
+  sign-off timing (commit `ab9d42b`); it used to stop on one.
 
-The build of this flow, `signoff-25` (a clean build folder of commit `ce691df`, stages to global route
-run as trial `diode-3` on the same files), routed cleanly and was stopped in its repair stage when this
-work was landed:
+Build `signoff-26` (a clean clone of commit `2621ad8` with an empty build folder, taken on from the trim
+stage at `ab9d42b`; record "The SRAM pin diodes through sign-off", `runs/signoff_26.rst`) reached
+`final.gds` and `make signoff`:
 
-![Route stage of signoff-25, with the channels two rows wider](runs/signoff_25_route.png)
+![Final layout of signoff-26, with the channels two rows wider](runs/signoff_26.png)
 
-| Stage | `signoff-25` | `signoff-23` (release 1.3) |
+| Stage | `signoff-26` | `signoff-23` (release 1.3) |
 |---|---|---|
-| Placement | 1,164 + 432 diodes and 876 tie cells at the SRAM pins, the farthest 19.6 um away; 53.70% at the start (`make check-floorplan` passes) | 53.70% at the start |
-| First global route | 1 overflow | none |
-| Last incremental global route | 3 gcells of overflow, -1.261 ns | 236 gcells, -11.917 ns (trial `base-24`) |
+| Placement | 1,164 + 432 diodes and 876 tie cells at the SRAM pins, the farthest 19.6 um away | none |
+| Last incremental global route | -1.261 ns on 39 endpoints | 236 gcells of overflow, -11.917 ns (trial `base-24`) |
 | Route, extracted | 0 router violations; setup -1.515 ns on 41 endpoints, hold +0.124 ns | 61 router violations; -4.667 ns on 16 endpoints |
-| Repair round 1, extracted | -1.229 ns on 32 endpoints (TNS -13.50 ns) | -1.429 ns |
-| Repair round 2, extracted | -0.773 ns on 15 endpoints (TNS -6.18 ns), hold +0.123 ns | -0.671 ns |
+| Repair stage, extracted | -0.938 ns on 14 endpoints | -0.671 ns after round 2 |
+| Trim stage, extracted | -0.684 ns on 10 endpoints, hold +0.123 ns, sample skew 0.559 ns | met |
+| GDS antenna check on `final.gds` | passes: 22 markers in two ordinary gates (`_62417_`, an `sg13g2_mux2_1`, and the output buffer `output35293`) at 200.2 stand; no SRAM pin, pin buffer or gate on an SRAM output has a marker | not run in its build; two SRAM address nets over, 238 and 221 |
+| Sign-off (`make signoff`) | `SIGNOFF FAIL`, 27 passed: `slack` fails (setup -0.684 ns; hold +0.087 ns) and `record` on that figure; `drc` with the kit's extra rules, `lvs`, `antenna` and `ir` pass; 59,410 cells, 127.53 mW. Both misses stand in `signoff/pending`. Own checks passed (sample clock skew 0.582 ns against 0.6; worst drop 0.332%), views built and read back within 2.7 ps: "signoff: verdict FAIL, own checks passed, views built" | `SIGNOFF PASS`, own checks passed, views built |
 
 Not done, and open:
 
-- No build of the main branch's flow has reached `final.gds`, sign-off or the views, so the block on main
-  is not signed off, and `runs/signoff.csv` is still release 1.3's record.
-- The GDS antenna check has run on the block once, on `signoff-25`'s route-stage database streamed without
-  fill (trial `antenna-25`): no SRAM pin or pin buffer is over the ratio, but one standard-cell gate of
-  the RM bank mux (`_61476_`, an `sg13g2_a22oi_1`) reads 201.4 against 200 on Metal4 and above. Its net
-  joins its driver only above Metal4, which the router's LEF-based check passes. The flow has no step for
-  such ordinary nets yet, so `make signoff` on this flow would fail its own checks unless the repair
-  stages happen to reroute that net.
-- Commit `72ce7a1` (the follow step on a routed block takes the wires of both nets off) came after
-  `signoff-25` started; no build has run it, and `make test-sram-diodes` has no routed case for it.
+- Setup misses by 0.684 ns at the slow corner (sign-off's `slack` check fails on `func`): the paths run from
+  `u_burst_demod`'s `gen_cordic[4].rotate_first` through the fifth CORDIC stage's carry chain to
+  `gen_cordic[5].rotate_first` and the top bits of `cordic_x[5]` and `cordic_y[5]`. The launch fans out
+  through four buffers into an `sg13g2_xor2_1` at 0.51 ns of slew, and the launching register's leaf is
+  0.318 ns later than the capturing one's. The repair stage's third round read -0.773 ns before its route
+  and -0.938 ns after it. The block on main is therefore not signed off, and `runs/signoff.csv` is still
+  release 1.3's record.
+- Two ordinary gates read 200.2 against 200 under the strict deck; they stand under the allowance of 220,
+  and the flow has no step that takes ordinary nets below 200 on the GDS.
 
 ## Release 1.3
 
@@ -283,7 +290,9 @@ database, the floorplan and scan check (`make check-floorplan`), the SRAM-pin ch
 `test-min-area`, `test-patch-antenna`), the SRAM pin diode test (`make test-sram-diodes`) and the GDS
 antenna check's test (`make test-antenna-gds`). It prints `N passed, N failed` and fails on any failed step. The floorplan check reports a miss listed
 in `signoff/pending` as open and passes. On a
-clean clone with an empty home folder it took 17 min 42 s beside the repair stage of the build
+clean clone with an empty home folder it took 12 min 41 s beside the sign-off run of the build
+`signoff-26` (run `ci-31`, on commit `449cc4c`, 13 steps passing), 20 min 18 s beside that build's place and
+tree stages (run `ci-30`, on commit `cabed3f`), 17 min 42 s beside the repair stage of the build
 `signoff-25` (run `ci-29`, 13 steps passing) and 14 min 22 s beside the tree stage of the build `signoff-24` (run `ci-28`, on commit `5e78bf6`);
 earlier, with 11 steps, 8 min 57 s beside the placement of a clean build (run
 `ci-15`), 13 min 27 s beside a release run (run `ci-16`) and 11 min 43 s beside the own checks of a
@@ -396,8 +405,10 @@ gave 61,158 cells and 54.58%.
 
 ## Open items
 
-A miss would stand in `signoff/pending`, one row each with its figure and cause, those of the project's own
-scripts under keys without a colon, and the section "Release 1.3" says which rows are open. Beyond them:
+A miss stands in `signoff/pending`, one row each with its figure and cause, those of the project's own
+scripts under keys without a colon. Release 1.3 had none open. The main branch's build `signoff-26` has
+two, `kamacite_ssw:slack` (setup -0.684 ns) and `kamacite_ssw:record:setup_slack_ns` (the record is
+release 1.3's), described in the section "After release 1.3". Beyond them:
 
 - The repair stage on the routed block (`make eco`) works around two misreadings of the router's own
   wires by writing every wire again before it routes (record "Repair on the routed block, made to
